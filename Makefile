@@ -1,0 +1,60 @@
+# =============================================================================
+# Makefile  Build, test and sign-off entry points
+# =============================================================================
+
+BUILD        ?= build
+FLOW_THREADS ?= 8
+SORT_ENTRIES ?= 64
+PYTHON       ?= python3
+SIGNOFF      ?= signoff
+
+export BUILD FLOW_THREADS
+
+.PHONY: all ci test model-test vectors check-vectors bench early signoff release clean
+
+all: place
+
+# -----------------------------------------------------------------------------
+# Model and vectors
+# -----------------------------------------------------------------------------
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+vectors:
+	$(PYTHON) model/gen_cases.py --sort-entries $(SORT_ENTRIES) --out tests/cases
+
+# The committed vectors must be what the generator writes today.
+check-vectors:
+	rm -rf $(BUILD)/vectors
+	$(PYTHON) model/gen_cases.py --sort-entries $(SORT_ENTRIES) --out $(BUILD)/vectors > /dev/null
+	diff -r -q tests/cases $(BUILD)/vectors
+
+# -----------------------------------------------------------------------------
+# Function
+# -----------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) run signoff/minnow_im.toml --only lock,design,bench
+
+# -----------------------------------------------------------------------------
+# Flow
+# -----------------------------------------------------------------------------
+
+include flow/flow.mk
+
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+
+# -----------------------------------------------------------------------------
+# CI: function checks, flow through global placement, early sign-off
+# -----------------------------------------------------------------------------
+
+ci: model-test check-vectors
+	$(SIGNOFF) run signoff/minnow_im.toml --only lock,design,bench
+	$(MAKE) place check-place
+	$(SIGNOFF) run signoff/minnow_im.toml --early $(PLACED_ODB)
+
+test: ci
+
+clean:
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/vectors

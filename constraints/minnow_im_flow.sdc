@@ -1,0 +1,21 @@
+# ==============================================================================
+# minnow_im_flow.sdc  Implementation constraints, functional clocks
+# ==============================================================================
+
+set clk_period  10.0
+set pclk_period 25.0
+source constraints/minnow_im_clocks.sdc
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+# The reset synchroniser bypass and the SRAM disable are off, as in func.
+set_case_analysis 0 [get_ports scan_mode]
+
+source constraints/minnow_im_ports.sdc
+source constraints/minnow_im_crossings.sdc
+
+# scan_en is left free, unlike in the sign-off modes, so that the scan data
+# pins keep their arcs and repair fixes hold on the chains. It is static in
+# both sign-off modes, so its own fan-out paths are not timed here either.
+set_false_path -from [get_ports scan_en]

@@ -1,0 +1,22 @@
+# ==============================================================================
+# minnow_im_shift.sdc  Scan shift mode constraints
+# ==============================================================================
+
+set clk_period  40.0
+set pclk_period 40.0
+source constraints/minnow_im_clocks.sdc
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+# Every scan flop takes its scan input while the chains shift.
+set_case_analysis 1 [get_ports scan_en]
+# The reset synchronisers are bypassed and the SRAMs disabled while the chains shift.
+set_case_analysis 1 [get_ports scan_mode]
+
+# The resets are held inactive while the chains shift, because scan_mode routes
+# the pins straight to the flip-flops.
+set_case_analysis 1 [get_ports {rst_n presetn}]
+
+source constraints/minnow_im_ports.sdc
+source constraints/minnow_im_crossings.sdc

@@ -1,0 +1,701 @@
+.. ============================================================================
+.. specification.rst  Specification of minnow_im with floorplan and clocking
+.. ============================================================================
+
+=======================
+minnow_im specification
+=======================
+
+--------
+1 Design
+--------
+
+minnow_im is the range-Doppler interference excision block of the front radar
+SoC. It sits between the Doppler FFT and detection and takes each frame as
+twelve segments. A segment holds one transmit slot's four receive channels over
+64 range bins and 64 Doppler bins, which is 4,096 cells of four complex
+samples. The frame schedule allows 0.55 ms for the twelve segments.
+
+A segment is written into the cube memory in arrival order (range-major) and is
+read out twice in Doppler-row order. The first read estimates a noise floor for
+each Doppler row. The second read rescales the samples of raised rows that lie
+close to that floor and sends each cell to the output with one flag bit per
+sample. The corner turn is done in place, because a new cell is written to the
+address that the previous segment's cell of the same position has just left.
+
+The block is implemented flat on IHP SG13G2 at 100 MHz with about 31,000 placed
+cells and eight RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs. Its ports and registers
+are specified in the interface specification (interface.rst).
+
+1.1 Streams
+===========
+
+Three streams share the cube memory and run side by side in steady state. The
+write stream (W) stores segment n+1 in input order. The statistics stream (S)
+reads segment n one row ahead of the excision stream (E), which reads segment n
+again and feeds the output. E reads a cell at least one cycle before W writes
+the cell of the next segment to the same address.
+
+1.2 Units
+=========
+
+The design contains the units below. SRAMs, clock gates and synchronisers sit
+behind the wrappers im_sram_1024x64, im_clock_gate and im_sync or
+im_reset_sync.
+
+================== ============================================================ ==============
+Unit               Function                                                     Cells (est.)
+================== ============================================================ ==============
+im_in_buffer       4-entry input FIFO with registered in_ready                  700
+im_cube_ctrl       stream counters, address mapping, bank slots, dependencies   900
+im_cube_bank (x4)  two SRAMs, falling-edge input registers, capture register    4 x 400
+im_row_stats       log-magnitudes, channel mean, raise, 4-entry floor FIFO      1,200 + 4 x 550
+im_sorter          SORT_ENTRIES-entry insertion sorter                          5,000
+im_excise          log-magnitudes, flags, target, gain, rescale, counts         11,000 + 4 x 550
+im_out_buffer      head skid and 2-entry output buffer                          1,300
+im_apb_regs        APB3 slave, staging and count registers                      900
+im_cdc_handshake   configuration and count transfers between clocks             400
+trees and repair   clock tree, scan-enable tree, tie cells, repair buffers       4,000
+================== ============================================================ ==============
+
+The total is about 31,500 cells with SORT_ENTRIES = 64 and about 29,000 with
+SORT_ENTRIES = 32 (even range bins only). SORT_ENTRIES is set from the cell
+count of the first synthesis. Constant SRAM inputs and the reset pins of
+flip-flops without a functional reset are tied through common tie cells at the
+kit's fanout limit of 8.
+
+---------------------------------
+2 Number formats and arithmetic
+---------------------------------
+
+The arithmetic is bit-exact. The Python reference model and the RTL must give
+the same output cells, flags and counts for any input.
+
+2.1 Formats
+===========
+
+The table gives the formats of the data path.
+
+================== ========= ===================================== ======================
+Quantity           Symbol    Format                                Range
+================== ========= ===================================== ======================
+Sample             I, Q      signed, 16 bits                       -32,768 to 32,767
+Magnitude          mag       unsigned, 16 bits                     0 to 45,056
+Log-magnitude      L         unsigned, 10 bits, unit 1/64 octave   0 to 989
+Channel mean       M         unsigned, 10 bits, unit 1/64 octave   0 to 989
+Floor              F         unsigned, 10 bits, unit 1/64 octave   0 to 989
+Floor index        K         unsigned, 6 bits                      0 to 63
+Margins, reference           unsigned, 10 bits, unit 1/64 octave   0 to 1,023
+Log difference     D         unsigned, 10 bits                     0 to 989
+Gain               G         unsigned, 13 bits, 12 fraction bits   0 to 4,096 (1.0)
+Product            p         signed, 29 bits                       -2^27 to 32,767 x 4,096
+================== ========= ===================================== ======================
+
+2.2 Log-magnitude
+=================
+
+The log-magnitude of one sample (I, Q) is computed as follows.
+
+::
+
+   a   = |I|,  b = |Q|                        16-bit unsigned, |-32768| = 32768
+   mag = max(a, b) + (min(a, b) >> 2) + (min(a, b) >> 3)
+   e   = position of the leading one of mag   0 to 15
+   f   = ((mag << 6) >> e) & 63               6 bits below the leading one
+   L   = 64 * e + LOGT[f]                     L = 0 when mag = 0
+
+The table entries are LOGT[f] = round(64 * log2(1 + f/64)) for f = 0 to 63,
+rounded half up, so LOGT[0] = 0 and LOGT[63] = 63. The bits of f are filled
+with zeros on the right when e < 6. The largest magnitude is 45,056, so L never
+exceeds 989.
+
+2.3 Row floor and raise
+=======================
+
+The channel mean of a cell is M = (L0 + L1 + L2 + L3) >> 2. For Doppler row d
+the sorter takes the means of the cells (r, d) in range order, r = 0 to 63 when
+SORT_ENTRIES = 64 and only even r when SORT_ENTRIES = 32. It keeps them in
+ascending order with duplicates. The floor F is the entry with index min(K,
+SORT_ENTRIES - 1), where index 0 is the smallest.
+
+The row is raised when F > REF_FLOOR + RAISE_MARGIN. The sum and the compare
+are taken on 11 bits, with no wrap and no saturation.
+
+2.4 Excision
+============
+
+In a raised row, each channel c of each cell is processed as follows.
+
+::
+
+   flag_c = L_c < F + TARGET_MARGIN                  compared on 11 bits
+   T      = min(L0, L1, L2, L3, REF_FLOOR)
+   D_c    = L_c - T
+   G_c    = ANTILOG[D_c & 63] >> (D_c >> 6)
+   I'     = sat16(rnd(I * G_c)),  Q' = sat16(rnd(Q * G_c))    flagged channels only
+
+   rnd(p) = (p + 2048) >> 12        for p >= 0
+   rnd(p) = -((-p + 2048) >> 12)    for p < 0
+   sat16  clamps to -32,768 .. 32,767
+
+The table entries are ANTILOG[f] = round(4096 * 2^(-f/64)) for f = 0 to 63,
+rounded half up, so ANTILOG[0] = 4,096 and ANTILOG[63] = 2,070. A flagged
+channel is rescaled with its phase kept to the target T, the smallest
+log-magnitude of the cell capped at the reference floor. An unflagged channel,
+and every channel of a row that is not raised, passes unchanged with flag 0.
+
+rnd rounds to nearest with ties away from zero. The rounding and the saturation
+follow the rounding and overflow detection algorithms in "Miaudio: matriz de
+mistura de áudio", section 3.3.2 (Bloco Aritmético: Desenvolvimento da Matriz),
+parts "Algoritmo de Arredondamento" and "Algoritmo de Detecção de Overflow".
+Because G never exceeds 4,096, the clamp cannot act. It is kept, and the RTL
+carries an assertion that it never acts.
+
+2.5 Counts
+==========
+
+Each segment has two counts. raised_rows (0 to 64) is the number of raised
+rows. flagged_samples (0 to 16,384) is the number of flag bits set over the
+segment's 4,096 output cells.
+
+2.6 Example
+===========
+
+The cell below is taken from a raised row with F = 760, TARGET_MARGIN = 128 and
+REF_FLOOR = 512. All four channels lie below 888 and are flagged, and the
+target is T = 427.
+
+======= ============== ===== ===== ===== ====== =============
+Channel (I, Q)         mag   L     D     G      (I', Q')
+======= ============== ===== ===== ===== ====== =============
+0       (3000, -4000)  5125  789   362   81     (59, -79)
+1       (200, 150)     255   511   84    1649   (81, 60)
+2       (-1200, 900)   1537  677   250   273    (-80, 60)
+3       (60, -80)      102   427   0     4096   (60, -80)
+======= ============== ===== ===== ===== ====== =============
+
+2.7 Word widths
+===============
+
+The log-magnitude has 4 integer bits for the 16 possible leading-one positions
+and 6 fraction bits for the index into LOGT, which gives 1/64 octave (0.094 dB)
+per step and 10 bits in all.
+
+The gain follows from that resolution. One step of D changes the gain by a
+factor of 2^(1/64), that is by 1.09 %. With 12 fraction bits the smallest
+difference between adjacent ANTILOG entries, near the bottom of the table, is
+23 LSB, so each 1/64-octave step still gives a distinct gain after a right
+shift of up to 4 (D below 320, gains down to 1/32). With 11 fraction bits this
+holds only to a shift of 3. The value 1.0 (D = 0) needs a 13th bit, so G is 13
+bits unsigned. The product of a 16-bit sample and G needs 29 bits signed.
+
+---------------
+3 Cube memory
+---------------
+
+3.1 Banks and addresses
+=======================
+
+The cube memory holds one segment in four banks of 128 bits. Each bank b (0 to
+3) is two im_sram_1024x64 with common address and control. The lower SRAM holds
+channels 0 and 1 (data[63:0]) and the upper SRAM channels 2 and 3
+(data[127:64]). A_BM is tied high on all 64 bits, the A_BIST inputs low and
+A_DLY high.
+
+A cell is placed on a grid (x, y) of 6 bits each, in bank (x + y) mod 4 at word
+{x, y[5:2]}. For fixed x and y[5:2] the four values of y[1:0] fall in four
+different banks, so the mapping covers the 4 x 1,024 words once.
+
+3.2 Orientation
+===============
+
+W of segment n writes input position p at (p[11:6], p[5:0]) when n is even and
+at (p[5:0], p[11:6]) when n is odd. S and E of segment n read stream position q
+at the other orientation. Input position p = r * 64 + d and output position q =
+d * 64 + r then address the same grid point for the same cell. Segment n+1 is
+written with the orientation with which segment n is read, so its p-th cell
+lands at the address of the p-th read of segment n.
+
+Each stream has its own segment counter, cleared by rst_n, and takes its
+orientation from the parity of that counter. A single orientation bit would be
+wrong for about 70 cycles at each boundary, while S already reads segment n+1
+and E and W still work on segment n.
+
+3.3 Bank slots
+==============
+
+A global slot counter t runs modulo 4. In the decision cycle t, E may use bank
+t mod 4, S bank (t + 1) mod 4 and W bank (t + 3) mod 4, and the remaining bank
+is idle. Because the bank function is symmetric in x and y, the bank of stream
+position q is (q[11:6] + q[5:0]) mod 4 in both orientations. Within a row it
+advances by one per position and stays in the stream's slot. At the end of a
+row it advances by 2, so the stream loses one cycle and a row takes 65 cycles.
+The streams never contend for a bank.
+
+W's slot in cycle t+1 is E's slot in cycle t, so W runs at best one cycle
+behind E in the same bank, at the address that E has just read.
+
+3.4 Stream dependencies
+=======================
+
+A stream accesses a position only when the position's bank is in its slot and
+the conditions in the table hold. Totals count positions since rst_n.
+
+====== ========================================================================
+Stream Condition for its next access
+====== ========================================================================
+W      (W_total - E_total) < 4,096, and the input FIFO holds a cell
+S      row start only: W has written input position 4,032 + d of the segment,
+       a configuration set has arrived since rst_n, and fewer than 4 rows are
+       outstanding (started by S, floor not yet taken by E)
+E      row start: the floor FIFO is not empty. Every read: the head skid has
+       credit (depth - in flight - occupied > 0)
+====== ========================================================================
+
+S never stops inside a row. The first segment after rst_n is written without
+waiting for E, and the last segment drains without waiting for a next one,
+because E of a segment waits only for floors of that segment.
+
+3.5 Access pipeline
+===================
+
+All accesses go through the same fixed pipeline, listed in the table by the clk
+edge at which each step completes. The decision is made in cycle t.
+
+=========== ===================================================================
+Edge        Step
+=========== ===================================================================
+t + 1       request register per bank (men, wen, ren, address, stream)
+t + 1.5     falling-edge input registers take the request and write data
+t + 2       SRAM samples its inputs
+t + 3       128-bit capture register takes A_DOUT
+t + 4       stream's bank select register, head skid or statistics input
+=========== ===================================================================
+
+An E read decided in cycle t reaches the SRAM at edge t + 2. The W write of the
+same address is decided in cycle t + 1 at the earliest and reaches the SRAM at
+edge t + 3, so E always gets the old cell.
+
+--------------------------
+4 Pipelines and stalls
+--------------------------
+
+4.1 Excision stream
+===================
+
+E's read path up to the bank select register cannot stall. E therefore starts a
+read only when the head skid has a free entry for it, counting the cells in
+flight. The excision pipeline behind the head skid (log-magnitudes, flags,
+target, gain, at least two multiplier stages, rounding and saturation) moves as
+one unit through its clock gates when advance = 1. advance is 1 when the output
+buffer holds fewer than two cells and comes from a register, so out_ready
+reaches only the output buffer.
+
+The head skid depth follows from the read pipeline of section 3.5. A read takes
+four cycles from the read decision to the head-skid write, so the depth is
+found as follows.
+
+=================================== ===========
+Term                                Entries
+=================================== ===========
+Cells in flight (4 cycles)          4
+Cell resident at the head           1
+Registered credit (seen 1 late)     1
+Depth                               6
+=================================== ===========
+
+The output buffer has two entries. A cell pushed in the cycle in which
+out_ready falls finds the second entry free, and with out_ready high the count
+stays at one, so two entries keep one cell per cycle. No cell is lost for any
+pattern of out_ready.
+
+4.2 Statistics stream
+=====================
+
+S starts a row only with a free floor FIFO entry, counting the rows still in
+its own pipeline. The sorter takes one mean per cycle. The floor is read a
+fixed number of cycles after the row's last insertion, and the next row's first
+insertion clears the sorter in the same cycle. The statistics pipeline from the
+last read of a row to its floor in the FIFO is about 10 cycles.
+
+The floor FIFO depth follows from how far S runs ahead of E. S can start row 0
+of a segment only after W has written position 4,032, which W does one cycle
+behind E's read of the first cell of the previous segment's last row, so S
+starts a segment about one row ahead of E. S may run at most one further row
+ahead. The outstanding rows are then the row that S is reading, the row whose
+floor is in the statistics pipeline, and the row whose floor waits for E, three
+in all. Because the pipeline of about 10 cycles is shorter than a row of 65
+cycles, no second floor is ever in the pipeline. The outstanding count is
+registered and sees E's pop one cycle late, which adds one entry, so the depth
+is 3 + 1 = 4. When E stalls, S stops at a row boundary with four rows
+outstanding and no floor is lost.
+
+4.3 Segment time
+================
+
+Each stream needs 64 rows x 65 cycles = 4,160 cycles per segment. E of segment
+n+1 waits for the floor of its row 0, which S reads only after W has written
+position 4,032 of that segment. This gap costs E about 15 cycles at each
+segment start (W one cycle behind E, up to three cycles to meet S's slot, and
+the 10-cycle statistics pipeline). A segment therefore takes about 4,175 cycles
+against the 4,500 allowed, and a frame of twelve segments 50,100 cycles, which
+is 0.501 ms against 0.55 ms. The input and the output each move one cell per
+cycle apart from one cycle per row and the gap at the segment start.
+
+--------------------------------
+5 Configuration and counts
+--------------------------------
+
+The four settings (K, RAISE_MARGIN, TARGET_MARGIN, REF_FLOOR) are staging
+registers in pclk. A write of 1 to COMMIT copies all four into the pclk holding
+registers when its transfer starts, and sends them to clk as one 36-bit set. A
+set takes effect at the first segment that S starts after the set has arrived
+in clk. Register addresses and the rules for overlapping commits are in the
+interface specification, section 5.
+
+S starts segment n+1 about 70 cycles before E ends segment n. S therefore
+copies the active set when the first cell of its segment reaches im_row_stats,
+and passes the raise bit, REF_FLOOR and TARGET_MARGIN down the floor FIFO with
+each floor. E uses the values carried with the floor, so every row of a segment
+is judged and rescaled with one set.
+
+Each cell leaves the head skid with its floor, raise bit, REF_FLOOR,
+TARGET_MARGIN, a row-first mark and a segment-last mark. One stage of the
+excision pipeline counts raised rows (row-first and raised) and flag bits, and
+closes both counts on the segment-last cell. Because the marks travel with the
+cells through the stallable pipeline, a stall at a segment end cannot move a
+row into the next segment. The closed counts go to pclk as one 32-bit word.
+
+--------------------------
+6 Resets and crossings
+--------------------------
+
+6.1 Resets
+==========
+
+rst_n (clk) and presetn (pclk) are asserted asynchronously and released through
+a two-flop reset synchroniser (im_reset_sync) on their own clock. The logic of
+a domain therefore stays in reset for two cycles of its clock after the pin
+rises. Control registers, including the SRAM enables, clear at assertion.
+Datapath registers and the holding registers of the crossings have no reset.
+With scan_mode = 1 both synchronisers are bypassed, so the resets follow the
+pins directly, and the SRAMs are held disabled (A_MEN = 0). What each reset
+does at the ports is specified in the interface specification, section 8.
+
+After rst_n, clk requests the configuration again and S starts no segment until
+a set has arrived. After presetn, the reset values are committed automatically.
+
+6.2 Minimum reset lengths
+=========================
+
+A reset of one side alone must last until the other side of both handshakes has
+returned to idle. The other side sees the reset side's request or acknowledge
+fall through its two-flop synchroniser and then drops its own signal, which
+takes three cycles of the other clock. One more cycle of the other clock is
+allowed because the reset can be asserted just after one of its edges. The
+release through the reset synchroniser follows the pin and is not counted. The
+table gives the figures.
+
+============ ========================== ============= ===========================
+Reset        Other side to idle         Need          Specified minimum
+============ ========================== ============= ===========================
+rst_n        (3 + 1) x 25 ns (pclk)     100 ns        16 clk cycles (160 ns)
+presetn      (3 + 1) x 10 ns (clk)      40 ns         4 pclk cycles (100 ns)
+============ ========================== ============= ===========================
+
+The other clock must run during the reset. Both minimums hold alone and with
+the two resets together.
+
+6.3 Crossings
+=============
+
+Every crossing is a single control bit through im_sync (two flops), or data
+held stable while such a bit crosses. Configuration goes from pclk to clk and
+counts from clk to pclk through im_cdc_handshake, each with a four-phase req
+and ack. The rules are the same in both directions.
+
+- The sender loads its holding registers and raises req only when req = 0 and
+  its synchronised ack = 0.
+- The receiver captures the held data when its synchronised req = 1 and its ack
+  = 0, and then raises ack.
+- The sender lowers req when its synchronised ack = 1. The receiver lowers ack
+  when its synchronised req = 0.
+
+The holding registers (36 bits in pclk, 32 bits in clk) have no reset and are
+loaded only when a transfer starts. A reset of either side cannot change them
+while the other side may sample them. After rst_n, clk keeps need_config = 1
+until it captures a set. Synchronised to pclk, need_config starts a transfer of
+the holding registers as they are, without reloading them from staging. The
+held data paths are constrained to one clk period (10 ns), which is shorter
+than the two cycles of the receiving clock between the req edge and the
+capture.
+
+--------------------
+7 Test structures
+--------------------
+
+All flip-flops are scan flip-flops. Each register group with an enable is
+clocked through im_clock_gate (sg13g2_slgcp_1) with scan_en on the SCE pin, so
+the gated clocks run during shift. No latch other than the clock gates is used.
+
+Scan is inserted after synthesis and stitched by placement into eight chains.
+Chain 0 holds the pclk flip-flops and chains 1 to 7 the clk flip-flops,
+balanced within 5 %. No chain crosses a clock domain, so no lockup latch is
+needed. The falling-edge registers of the banks stand at the head of their
+chains, because a falling-edge flip-flop behind a rising-edge one would take
+each bit in the same shift cycle and the chain would lose a stage. scan_in and
+scan_out are connected by the flow. The SRAMs are disabled in scan_mode and
+their BIST ports are not used.
+
+The two modes are listed in the table.
+
+====== ======== =========== ==================================
+Mode   scan_en  scan_mode   Clocks
+====== ======== =========== ==================================
+func   0        0           clk 100 MHz, pclk 40 MHz
+shift  1        1           clk and pclk 25 MHz
+====== ======== =========== ==================================
+
+-------------
+8 Floorplan
+-------------
+
+8.1 Core size
+=============
+
+The core is a rectangle of 1.5:1 (width to height) at 52 % starting
+utilization, counting the standard cells after scan insertion and the eight
+SRAMs. The SRAMs take 8 x 784.48 um x 336.46 um = 2,111,569 um2 (2.112 mm2).
+For a standard-cell area A_std the core is found as follows.
+
+::
+
+   A_core = (A_std + 2.112 mm2) / 0.52
+   W      = sqrt(1.5 * A_core)
+   H      = sqrt(A_core / 1.5)
+
+For 0.5 to 0.9 mm2 of standard cells this gives the range in the table.
+
+========== =========== ============= ============= ===============
+A_std      A_core      W             H             Channel height
+========== =========== ============= ============= ===============
+0.5 mm2    5.022 mm2   2,745 um      1,830 um      242 um
+0.9 mm2    5.791 mm2   2,947 um      1,965 um      310 um
+========== =========== ============= ============= ===============
+
+The frozen outline is taken at RTL freeze from the standard-cell area of the
+first synthesis after scan insertion, and is recorded with the sign-off limits.
+
+8.2 SRAM placement
+==================
+
+The SRAMs stand in two columns, one on the west and one on the east edge of the
+core, each four macros high and unrotated. All pins of an SRAM are on one long
+edge (address and control near the middle, data across the full width), so the
+macros are paired face to face across a channel. The west column is listed from
+south to north, and the east column (E0 to E3, banks 2 and 3) is its mirror
+image about the vertical centre line.
+
+====== ============ =============== ======================= =========================
+Macro  Orientation  y of origin     Pins face               Bank, channels
+====== ============ =============== ======================= =========================
+W0     MX           0               north, channel CW0      0, channels 0 and 1
+W1     R0           h + c           south, channel CW0      0, channels 2 and 3
+W2     MX           2h + c          north, channel CW1      1, channels 0 and 1
+W3     R0           3h + 2c         south, channel CW1      1, channels 2 and 3
+====== ============ =============== ======================= =========================
+
+Here h = 336.46 um is the SRAM height and c the channel height. W0 and W3 stand
+with their backs on the core edge, and W1 and W2 back to back. The y of origin
+is the lower edge of the placed macro.
+
+8.3 Channels and centre region
+==============================
+
+Four SRAM heights fill the column apart from two channels, so each channel is c
+= (H - 4 x 336.46 um) / 2, which is 242 to 310 um over the range of 8.1. A
+channel holds its bank's falling-edge input registers and capture registers
+within 100 um of the pins.
+
+The centre region between the columns is W - 2 x 784.48 um wide, which is 1,176
+to 1,378 um over the same range, less the macro keep-outs. It holds the sorter,
+the log-magnitude units and the excision pipeline, with the statistics logic to
+the west and the rescale to the east.
+
+8.4 Pins and layers
+===================
+
+Input stream pins are on the west edge within the openings of CW0 and CW1, and
+output stream pins on the east edge within CE0 and CE1. APB, scan, clock and
+reset pins are on the south edge of the centre region, with clk at its middle.
+Signals route on Metal1 to Metal5. The power grid uses Metal5 and TopMetal1,
+and TopMetal2 is left to the SoC.
+
+------------
+9 Clocking
+------------
+
+9.1 Clocks
+==========
+
+The clocks are listed in the table. clk and pclk are asynchronous to each other
+and all paths between them go through a crossing of section 6.3.
+
+====== ============ ============ ========================= ========================
+Clock  func         shift        Duty cycle at the pin     Tree at the slow corner
+====== ============ ============ ========================= ========================
+clk    100 MHz      25 MHz       45 to 55 %                insertion <= 2.7 ns,
+                                                           skew <= 0.6 ns
+pclk   40 MHz       25 MHz       not constrained           no limit
+====== ============ ============ ========================= ========================
+
+Setup uncertainty is 0.3 ns and hold uncertainty 0.05 ns for both clocks.
+
+9.2 Duty cycle
+==============
+
+The SRAM inputs are launched from falling-edge registers, so three kinds of
+path have half a cycle: request register to falling-edge register (high time),
+falling-edge register to SRAM (low time), and hold at the SRAM against the
+previous rising edge (high time). clk must therefore be high and low for at
+least 4.5 ns each at the pin, a duty cycle of 45 to 55 %. The constraints add
+0.5 ns of uncertainty to the rise-to-fall and fall-to-rise transfers of clk,
+giving 0.8 ns for setup and 0.55 ns for hold on those paths. The tree's own
+distortion of the duty cycle is timed from the propagated rise and fall
+arrivals.
+
+9.3 Clock tree
+==============
+
+The clk tree starts with a trunk from the clk pin north to the core centre and
+branches west and east to the four channels. Insertion and skew are counted
+over every flip-flop and SRAM clock pin at its active edge. Each bank's
+falling-edge registers hang on one clock inverter in the channel.
+
+The frozen design aims at 2.5 ns of insertion. The kit update adds 8 % to the
+Metal1 to Metal5 capacitance, and even if the whole insertion scaled with it,
+2.5 ns x 1.08 = 2.70 ns would still meet the 2.7 ns limit.
+
+-------------------
+10 Timing budgets
+-------------------
+
+Budgets are taken at the slow corner (1.08 V, 125 C) with 5 % OCV. Hold is
+checked at the slow and fast corners. The SRAM figures come from the kit's
+libraries at slow_1p08V_125C and fast_1p32V_m55C. The kit has no SRAM library
+at -40 C, so the fast SRAM corner is paired with the standard cells at
+fast_1p32V_m40C.
+
+10.1 SRAM read
+==============
+
+The SRAM clock-to-A_DOUT delay at the slow corner is 7.3 to 7.5 ns over the
+clock slews and loads expected at the pins (7.27 to 7.58 ns over the whole
+table). With 5 % OCV on the SRAM, the time left for the wire to the capture
+register, its setup and the clock skew between SRAM and register is found as
+follows.
+
+::
+
+   10.0 - 0.3 - 1.05 x 7.3 = 2.0 ns
+   10.0 - 0.3 - 1.05 x 7.5 = 1.8 ns
+
+The bank select therefore comes after the capture register, never between the
+SRAM and the capture register.
+
+10.2 SRAM inputs
+================
+
+The kit's setup and hold times at the SRAM inputs are listed in the table, for
+a clock slew of 0.11 ns and a data slew of 0.03 ns (larger of rise and fall).
+
+=========== ============= ============ ============= ============
+Pin         Setup slow    Hold slow    Setup fast    Hold fast
+=========== ============= ============ ============= ============
+A_ADDR      -0.67 ns      0.92 ns      -0.22 ns      0.38 ns
+A_DIN       -0.83 ns      1.06 ns      -0.26 ns      0.41 ns
+A_WEN       0.38 ns       0.45 ns      0.17 ns       0.22 ns
+A_MEN       0.38 ns       0.45 ns      0.17 ns       0.22 ns
+A_REN       0.06 ns       0.48 ns      0.04 ns       0.23 ns
+=========== ============= ============ ============= ============
+
+A rising-edge launch would need about 0.8 ns of delay on each of about 550 nets
+to meet these holds. The falling-edge launch instead places the new data half a
+cycle after the rising edge against which hold is checked. At 50 % duty cycle
+the slack is 5.0 - 1.06 - 0.05 = 3.9 ns before the register's clock-to-output
+is counted. At the duty-cycle bound it is 4.5 - 1.06 - 0.05 = 3.4 ns at the
+slow corner and 4.5 - 0.41 - 0.05 = 4.0 ns at the fast corner, to which the
+clock-to-output adds at least 0.27 ns and 0.12 ns. At the largest clock slew in
+the tables (0.6 ns) the slow holds rise to 1.22 ns (A_DIN) and 1.38 ns
+(A_ADDR), which still leaves more than 3 ns. No delay cells are needed at the
+SRAMs.
+
+On the setup side the low time leaves 4.5 - 0.3 - 0.38 = 3.8 ns for the
+register's clock-to-output and the wire at the slow corner.
+
+10.3 Other paths
+================
+
+The remaining budgets are listed in the table.
+
+================================== ============================================
+Path                               Budget
+================================== ============================================
+Request register to falling-edge   4.5 - 0.3 = 4.2 ns, less the register setup
+register
+Sorter insertion                   one cycle from the mean copy registers
+                                   through 64 comparators and shift selects to
+                                   the entries (copies per group of 8 entries)
+Multiplier                         two stages or more
+advance to clock-gate enables      one cycle, less the earlier clock arrival
+                                   at the gates
+Input ports (in_*)                 10.0 - 4.0 - 0.3 = 5.7 ns
+Output ports (out_*)               10.0 - 5.0 - 0.3 = 4.7 ns
+APB ports (apb_*)                  25.0 - 11.0 - 0.3 = 13.7 ns
+Held data of the crossings         10 ns maximum delay
+================================== ============================================
+
+-----------------------------
+11 Power grid and IR drop
+-----------------------------
+
+The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
+straps. The TopMetal1 straps are the block's VDD and VSS pins. Metal5 straps
+cross each SRAM and connect to its Metal4 supply pins (VDD! and VDDARRAY! to
+VDD, VSS! to VSS). TopMetal2 is left to the SoC.
+
+The static IR drop must be at most 2 % on VDD and 2 % on VSS, measured from the
+TopMetal1 pins to the supply pins of the cells and SRAMs with the activity of
+the workload run. This is the block's share. The SoC's drop to the TopMetal1
+pins adds to it and is budgeted separately.
+
+------------------------
+12 Kit update and ECO
+------------------------
+
+The frozen design is built and signed off on the kit as installed. The kit's
+later update is applied by script at build time, to copies under build/, and
+the ECO runs on the signed-off database. SRAM placement, pins and outline stay
+as frozen. The update changes the items in the table.
+
+=============================== ===============================================
+Change                          Cells or layers
+=============================== ===============================================
+Latches other than clock gates  sg13g2_dlhq_1, sg13g2_dlhr_1, sg13g2_dlhrq_1,
+banned                          sg13g2_dllr_1, sg13g2_dllrq_1
+Delay cells banned              sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1,
+                                sg13g2_dlygate4sd3_1
+Smallest drives banned          sg13g2_buf_1, sg13g2_inv_1, sg13g2_ebufn_2,
+                                sg13g2_einvn_2
+Wire capacitance +8 %           Metal1 to Metal5, in the technology LEF and in
+                                the extraction rules
+=============================== ===============================================
+
+The frozen design prepares for the update. It keeps setup margin for the extra
+wire load and 0.2 ns of insertion margin (section 9.3), meets the SRAM holds
+without delay cells (section 10.2), and leaves room in the rows for the larger
+cells that replace banned instances. The ECO replaces the banned instances,
+extracts with the updated rules and repairs timing on the routed database. The
+RTL and scripts of the frozen design stay unchanged, so that make rebuilds its
+database. The ECO database must meet every target of this specification and
+contain no banned instance.

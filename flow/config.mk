@@ -1,0 +1,76 @@
+# ==============================================================================
+# config.mk  OpenROAD-flow-scripts settings for minnow_im
+# ==============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+KIT_LIB      = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIB     = $(WORK_HOME)/kit
+SRAM         = RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = minnow_im
+export DESIGN_NICKNAME = minnow_im
+
+export VERILOG_FILES     ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(PROJECT_DIR)/constraints/minnow_im_flow.sdc
+export SIGNOFF_SDC_DIR    = $(PROJECT_DIR)/constraints
+
+export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(SRAM).lef
+export ADDITIONAL_GDS  = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/$(SRAM).gds
+export ADDITIONAL_LIBS = $(SRAM_LIB)/$(SRAM)_slow_1p08V_125C.lib
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)/$(SRAM)_fast_1p32V_m55C.lib
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA                = 1
+export REMOVE_ABC_BUFFERS      = 1
+export SKIP_REPAIR_TIE_FANOUT  = 1
+
+# ------------------------------------------------------------------------------
+# Floorplan, macros, pins and power grid
+# ------------------------------------------------------------------------------
+export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/netlist_edits.tcl
+export MAKE_TRACKS         = $(PROJECT_DIR)/flow/tracks.tcl
+export FASTROUTE_TCL       = $(PROJECT_DIR)/flow/routing_layers.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/pin_place.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
+
+export CORE_UTILIZATION_TARGET = 0.52
+export CORE_ASPECT_RATIO_TARGET = 1.5
+export MACRO_KEEPOUT = 10
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.50
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_CHAINS            = 8
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export HOLD_SLACK_MARGIN      = 0.05
+export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,0 +1,185 @@
+# ==============================================================================
+# scan_stitch.tcl  Scan chains stitched by placed location
+# ==============================================================================
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set chains $::env(SCAN_CHAINS)
+
+# Follow a clock pin back through clock gates, buffers and inverters to its port,
+# and count the inversions on the way.
+proc clock_source {iterm} {
+    set inversions 0
+    while {1} {
+        set net [$iterm getNet]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list [$bterm getName] $inversions]
+            }
+        }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} {
+            utl::error FLW 501 "Clock net [$net getName] has no driver"
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        switch -glob $master {
+            sg13g2_*gcp_* { set iterm [$inst findITerm CLK] }
+            sg13g2_buf_*  { set iterm [$inst findITerm A] }
+            sg13g2_inv_*  { set iterm [$inst findITerm A]; incr inversions }
+            default       { utl::error FLW 502 "Clock of [$inst getName] passes through $master" }
+        }
+    }
+}
+
+# Order cells in vertical strips, up one strip and down the next.
+proc serpentine {flops strip} {
+    set keyed {}
+    foreach flop $flops {
+        lassign [[lindex $flop 0] getLocation] x y
+        set column [expr {$x / $strip}]
+        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $flop]
+    }
+    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+# ------------------------------------------------------------------------------
+# Scan flops by clock and edge
+# ------------------------------------------------------------------------------
+set pclk_flops    {}
+set falling_flops {}
+set rising_flops  {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [clock_source [$inst findITerm CLK]] port inversions
+    set flop [list $inst $port]
+    if {$port eq "pclk"} {
+        lappend pclk_flops $flop
+    } elseif {$port ne "clk"} {
+        utl::error FLW 503 "[$inst getName] is clocked from port $port"
+    } elseif {$inversions % 2} {
+        lappend falling_flops $flop
+    } else {
+        lappend rising_flops $flop
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Chain contents
+# ------------------------------------------------------------------------------
+# Chain 0 takes the pclk flops. The clk flops are shared evenly by chains 1 to 7,
+# each starting with its share of falling-edge flops, so that no falling-edge flop
+# follows a rising-edge one within a shift cycle.
+set strip      [expr {round(60.0 * $dbu)}]
+set clk_chains [expr {$chains - 1}]
+set falling    [serpentine $falling_flops $strip]
+set rising     [serpentine $rising_flops $strip]
+set total      [expr {[llength $falling] + [llength $rising]}]
+
+set chain(0) [serpentine $pclk_flops $strip]
+set falling_start 0
+set rising_start  0
+for {set index 1} {$index <= $clk_chains} {incr index} {
+    set size          [expr {$total * $index / $clk_chains - $total * ($index - 1) / $clk_chains}]
+    set falling_count [expr {[llength $falling] * $index / $clk_chains - [llength $falling] * ($index - 1) / $clk_chains}]
+    set chain($index) [concat \
+        [lrange $falling $falling_start [expr {$falling_start + $falling_count - 1}]] \
+        [lrange $rising $rising_start [expr {$rising_start + $size - $falling_count - 1}]]]
+    incr falling_start $falling_count
+    incr rising_start  [expr {$size - $falling_count}]
+}
+
+# A chain must not end on the first stage of a synchroniser, whose D comes from
+# another clock or from a constant. The last flop that is none moves to the end.
+proc first_stage {flop} {
+    lassign $flop inst port
+    set net [[$inst findITerm D] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 1
+        }
+        if {[string match sg13g2_sdf* $master]} {
+            return [expr {[lindex [clock_source [$driver findITerm CLK]] 0] ne $port}]
+        }
+    }
+    return 0
+}
+
+for {set index 0} {$index < $chains} {incr index} {
+    set last [expr {[llength $chain($index)] - 1}]
+    for {set position $last} {$position >= 0} {incr position -1} {
+        if {![first_stage [lindex $chain($index) $position]]} {
+            break
+        }
+    }
+    if {$position < 0} {
+        utl::error FLW 505 "Chain $index holds only synchroniser first stages"
+    }
+    if {$position < $last} {
+        set moved [lindex $chain($index) $position]
+        set chain($index) [lreplace $chain($index) $position $position]
+        lappend chain($index) $moved
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Stitching
+# ------------------------------------------------------------------------------
+set scan_enable [[$block findBTerm scan_en] getNet]
+for {set index 0} {$index < $chains} {incr index} {
+    set input [$block findBTerm "scan_in\[$index\]"]
+    set net   [$input getNet]
+    foreach flop $chain($index) {
+        set inst [lindex $flop 0]
+        [$inst findITerm SCD] connect $net
+        if {[[$inst findITerm SCE] getNet] ne $scan_enable} {
+            [$inst findITerm SCE] connect $scan_enable
+        }
+        set output [$inst findITerm Q]
+        set net    [$output getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_chain${index}_[llength $chain($index)]_[$inst getId]"]
+            $output connect $net
+        }
+    }
+    set port [$block findBTerm "scan_out\[$index\]"]
+    $port disconnect
+    $port connect $net
+}
+
+# ------------------------------------------------------------------------------
+# Chain list
+# ------------------------------------------------------------------------------
+set lengths {}
+for {set index 1} {$index < $chains} {incr index} {
+    lappend lengths [llength $chain($index)]
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest  [tcl::mathfunc::max {*}$lengths]
+utl::info FLW 504 [format "Chain 0 holds %d pclk flops, chains 1 to %d hold %d to %d clk flops (%.1f%% apart)" \
+    [llength $chain(0)] $clk_chains $shortest $longest [expr {100.0 * ($longest - $shortest) / $longest}]]
+
+set list_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $list_file "# chain  position  clock  edge     instance"
+for {set index 0} {$index < $chains} {incr index} {
+    set position 0
+    foreach flop $chain($index) {
+        lassign $flop inst port
+        set edge [expr {[lindex [clock_source [$inst findITerm CLK]] 1] % 2 ? "falling" : "rising"}]
+        puts $list_file [format "%-7d  %-8d  %-5s  %-7s  %s" $index $position $port $edge [$inst getName]]
+        incr position
+    }
+}
+close $list_file

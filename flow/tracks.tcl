@@ -1,0 +1,10 @@
+# ==============================================================================
+# tracks.tcl  Routing tracks on the standard cell grid
+# ==============================================================================
+
+# The kit's own tracks miss the cell pins, so every signal layer takes the site
+# pitch in x and the row pitch divided by nine in y.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
