@@ -4,7 +4,7 @@
 
 BUILD        ?= build
 FLOW_THREADS ?= 8
-SORT_ENTRIES ?= 64
+SORT_ENTRIES ?= 32
 PYTHON       ?= python3
 SIGNOFF      ?= signoff
 

@@ -73,4 +73,16 @@ export SCAN_CHAINS            = 8
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
+export FLOW_SDC               = $(PROJECT_DIR)/constraints/minnow_im_flow.sdc
+
+# ------------------------------------------------------------------------------
+# Routing and finishing
+# ------------------------------------------------------------------------------
+# Decap cells break the Metal1 spacing rule next to some cells, so the rows are
+# filled with plain fillers only.
+export FILL_CELLS          = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export SKIP_INCREMENTAL_REPAIR = 0
+export DETAILED_ROUTE_END_ITERATION = 30

@@ -22,7 +22,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 KIT_LIB    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_VIEWS = $(addprefix $(FLOW_WORK)/kit/RM_IHPSG13_1P_1024x64_c2_bm_bist_,slow_1p08V_125C.lib fast_1p32V_m55C.lib)
 
-.PHONY: synth floorplan place check-place clean-flow
+.PHONY: synth floorplan place cts route finish check-place clean-flow
 
 # ------------------------------------------------------------------------------
 # Run-time copies of kit views
@@ -46,6 +46,15 @@ floorplan: synth
 
 place: floorplan
 	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -204,7 +204,7 @@ def fail(message):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the minnow_im test vectors.")
-    parser.add_argument("--sort-entries", type=int, choices=(64, 32), default=64)
+    parser.add_argument("--sort-entries", type=int, choices=(64, 32), default=32)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
     args = parser.parse_args()
@@ -259,6 +259,11 @@ def main():
         (radar_segment(rng).cells, Config(1, 1, 1, 1023),
          "REF + RAISE = 1024 must not wrap to 0, so no row is raised"),
     ]
+    # Every row raised and a narrow flag margin make each floor visible in the
+    # flags, so a wrong sorter entry anywhere in the range shows at the output.
+    for k in (5, 11, 14, 22, 27, 60):
+        extremes.append((radar_segment(rng).cells, Config(k, 0, 40, 0),
+                         f"floor entry {k} seen through the flags of raised rows"))
     configs = [config for cells, config, note in extremes]
     total_size += write_case(args.out, "extremes", [cells for cells, config, note in extremes],
                              configs, sort_entries)[1]
@@ -269,10 +274,6 @@ def main():
     rng = random.Random(RANDOM_SEED)
     cells = [radar_segment(rng).cells for n in range(3)]
     total_size += write_case(args.out, "random", cells, [RESET_CONFIG] * 3, sort_entries)[1]
-
-    # reduced sorter
-    cells = [segment.cells for segment in workload[:2]]
-    total_size += write_case(args.out, "sort32", cells, [RESET_CONFIG] * 2, 32)[1]
 
     print(f"total {total_size} bytes in {args.out}")
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module minnow_im #(
-  parameter int SORT_ENTRIES = 64
+  parameter int SORT_ENTRIES = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,
