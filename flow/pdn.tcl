@@ -20,17 +20,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
 # Rails
-add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 
 # Metal5 straps
-# Each strap is centred in a row, midway between two rails (offsets are to the
-# centreline). A strap over a rail removes the rail's stacked vias to TopMetal1,
-# which leaves it floating and makes pdngen stop with PDN-0179.
-add_pdn_stripe -grid core -layer Metal5    -width 2.0 -spacing 20.68 -pitch 45.36 -offset 24.57
+# VSS and VDD alternate every six rows, each strap centred in a row and so
+# midway between two rails (pdngen measures the offset to the centreline). A
+# strap over a rail takes away the rail's stacked vias to TopMetal1, which leaves
+# the rail floating and stops pdngen with PDN-0179. Joining rail and strap
+# instead lays a via bar on Metal2 to Metal4 along the whole rail.
+add_pdn_stripe -grid core -layer Metal5    -width 2.0  -spacing 20.68 -pitch 45.36 -offset 24.57
 
 # TopMetal1 straps and block pins
-# The offset keeps every strap clear of the row ends at the SRAM halos.
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 41.0  -pitch 90.0  -offset 25.0
+# The offset keeps the straps from straddling the row ends beside the SRAMs,
+# where a partial overlap with the rails gets no via.
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0  -spacing 41.0  -pitch 90.0  -offset 25.0
 
 # Vias
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
