@@ -79,7 +79,8 @@ foreach inst [$block getInsts] {
     for {set first $tie_fanout} {$first < [llength $loads]} {incr first $tie_fanout} {
         set group_name [$inst getName]_share[expr {$first / $tie_fanout}]
         set group_inst [odb::dbInst_create $block $master $group_name]
-        set group_net  [odb::dbNet_create $block $group_name]
+        # A net may not share its name with an instance in a Verilog netlist
+        set group_net  [odb::dbNet_create $block ${group_name}_net]
         [output_iterm $group_inst] connect $group_net
         foreach load [lrange $loads $first [expr {$first + $tie_fanout - 1}]] {
             set iterm [lindex $load 1]

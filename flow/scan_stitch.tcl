@@ -137,6 +137,7 @@ for {set index 0} {$index < $chains} {incr index} {
 # ------------------------------------------------------------------------------
 # Stitching
 # ------------------------------------------------------------------------------
+set db          [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 for {set index 0} {$index < $chains} {incr index} {
     set input [$block findBTerm "scan_in\[$index\]"]
@@ -154,9 +155,32 @@ for {set index 0} {$index < $chains} {incr index} {
             $output connect $net
         }
     }
-    set port [$block findBTerm "scan_out\[$index\]"]
+    # Each scan output gets a buffer of its own beside the last flop, because
+    # the port is driven by a buffer and the last Q may also feed logic.
+    set port   [$block findBTerm "scan_out\[$index\]"]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] scan_out_buffer_$index]
     $port disconnect
-    $port connect $net
+    set port_net [odb::dbNet_create $block scan_out_net_$index]
+    $port connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+}
+
+# The tie cells that held the scan outputs low in the RTL now drive nothing
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            break
+        }
+    }
 }
 
 # ------------------------------------------------------------------------------

@@ -36,3 +36,36 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the flip-flops and the chains are stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[31]", "apb_pwdata[30]", "apb_pwdata[29]", "apb_pwdata[28]", "apb_pwdata[27]", "apb_pwdata[26]", "apb_pwdata[25]", "apb_pwdata[24]", "apb_pwdata[23]", "apb_pwdata[22]", "apb_pwdata[21]", "apb_pwdata[20]", "apb_pwdata[19]", "apb_pwdata[18]", "apb_pwdata[17]", "apb_pwdata[16]", "apb_pwdata[15]", "apb_pwdata[14]", "apb_pwdata[13]", "apb_pwdata[12]", "apb_pwdata[11]", "apb_pwdata[10]"]
+reason = "the widest writable register field has 10 bits, so write data bits 31 to 10 are ignored"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "clk reset, asserted asynchronously and released through im_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+modes  = ["func"]
+reason = "pclk reset, asserted asynchronously and released through im_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc_handshake.config_request", "u_cdc_handshake.config_ack", "u_cdc_handshake.need_config", "u_cdc_handshake.counts_request", "u_cdc_handshake.counts_ack"]
+reason = "request, acknowledge and re-request bits of the two four-phase handshakes, each through im_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc_handshake.config_holding", "u_cdc_handshake.counts_holding"]
+reason = "holding registers loaded only at the start of a transfer and read only after the request has passed its synchroniser"

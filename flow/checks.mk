@@ -1,0 +1,16 @@
+# ==============================================================================
+# checks.mk  Scan shift and four-state simulations
+# ==============================================================================
+
+BUILD   ?= build
+SCAN_DB ?= $(BUILD)/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb
+
+.PHONY: scan-sim xprop-sim
+
+# Chains of the routed layout, shifted in test mode
+scan-sim:
+	BUILD=$(BUILD) scripts/scan_shift_sim.sh $(SCAN_DB)
+
+# Control outputs of the RTL out of reset
+xprop-sim:
+	BUILD=$(BUILD) scripts/xprop_sim.sh
