@@ -40,6 +40,10 @@ export ABC_AREA                = 1
 export REMOVE_ABC_BUFFERS      = 1
 export SKIP_REPAIR_TIE_FANOUT  = 1
 
+# Delay cells are not used anywhere, because the kit update bans them and hold
+# is met by the falling-edge SRAM inputs and by buffers.
+export DONT_USE_CELLS += sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+
 # ------------------------------------------------------------------------------
 # Floorplan, macros, pins and power grid
 # ------------------------------------------------------------------------------

@@ -318,24 +318,14 @@ module im_excise (
   logic [7:0] clamped;
 
   for (genvar channel = 0; channel < 4; channel++) begin : rescale_block
-    im_rescale in_phase_unit (
+    im_rescale rescale_unit (
       .clk     (clk),
       .scan_en (scan_en),
       .advance (advance),
-      .sample  (stage4_data[32 * channel + 16 +: 16]),
+      .sample  (stage4_data[32 * channel +: 32]),
       .gain    (stage4_gain[channel]),
-      .result  (out_data[32 * channel + 16 +: 16]),
-      .clamped (clamped[2 * channel + 1])
-    );
-
-    im_rescale quadrature_unit (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .advance (advance),
-      .sample  (stage4_data[32 * channel +: 16]),
-      .gain    (stage4_gain[channel]),
-      .result  (out_data[32 * channel +: 16]),
-      .clamped (clamped[2 * channel])
+      .result  (out_data[32 * channel +: 32]),
+      .clamped (clamped[2 * channel +: 2])
     );
   end
 

@@ -1,15 +1,15 @@
 // ============================================================================
-// im_rescale.sv  Gain multiply, rounding and saturation of one value
+// im_rescale.sv  Booth gain multiply, rounding and saturation of I and Q
 // ============================================================================
 
 module im_rescale (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        advance,
-  input  logic [15:0] sample,
+  input  logic [31:0] sample,
   input  logic [12:0] gain,
-  output logic [15:0] result,
-  output logic        clamped
+  output logic [31:0] result,
+  output logic [1:0]  clamped
 );
 
   logic stage_clk;
@@ -34,96 +34,122 @@ module im_rescale (
   endfunction
 
   // ==========================================================================
-  // Multiply stage 1: partial products
+  // Booth digits of the gain
   // ==========================================================================
 
-  logic [15:0] selected [13];
-  logic [28:0] row      [13];
-  logic [28:0] level1   [9];
-  logic [28:0] level2   [6];
-  logic [28:0] level3   [4];
-  logic [28:0] level4   [3];
-  logic [28:0] partial_sum;
-  logic [28:0] partial_carry;
+  // The gain is unsigned, so a zero is appended above bit 12. This adds a
+  // seventh digit (bits 13 to 11), which is never negative.
+  logic [14:0] gain_bits;
+  logic [6:0]  one;
+  logic [6:0]  two;
+  logic [6:0]  negative;
 
-  // Each row keeps 16 bits with its sign bit inverted instead of a sign
-  // extension. The constant 2^28 + 2^15 that corrects this is folded into
-  // rows 0 and 12.
+  assign gain_bits = {1'b0, gain, 1'b0};
+
   always_comb begin
-    for (int position = 0; position < 13; position++) begin
-      selected[position] = gain[position] ? sample : 16'd0;
+    for (int digit = 0; digit < 7; digit++) begin
+      one[digit]      = gain_bits[2 * digit + 1] ^ gain_bits[2 * digit];
+      two[digit]      = gain_bits[2 * digit + 2 -: 3] == 3'b100 || gain_bits[2 * digit + 2 -: 3] == 3'b011;
+      negative[digit] = gain_bits[2 * digit + 2];
     end
-
-    row[0] = {12'd0, ~selected[0][15], selected[0][15], selected[0][14:0]};
-    for (int position = 1; position < 12; position++) begin
-      row[position] = 29'({~selected[position][15], selected[position][14:0]}) << position;
-    end
-    row[12] = {1'b1, ~selected[12][15], selected[12][14:0], 12'd0};
-  end
-
-  // carry-save tree
-  always_comb begin
-    for (int group = 0; group < 4; group++) begin
-      level1[2 * group]     = sum3(row[3 * group], row[3 * group + 1], row[3 * group + 2]);
-      level1[2 * group + 1] = carry3(row[3 * group], row[3 * group + 1], row[3 * group + 2]);
-    end
-    level1[8] = row[12];
-
-    for (int group = 0; group < 3; group++) begin
-      level2[2 * group]     = sum3(level1[3 * group], level1[3 * group + 1], level1[3 * group + 2]);
-      level2[2 * group + 1] = carry3(level1[3 * group], level1[3 * group + 1], level1[3 * group + 2]);
-    end
-
-    for (int group = 0; group < 2; group++) begin
-      level3[2 * group]     = sum3(level2[3 * group], level2[3 * group + 1], level2[3 * group + 2]);
-      level3[2 * group + 1] = carry3(level2[3 * group], level2[3 * group + 1], level2[3 * group + 2]);
-    end
-
-    level4[0] = sum3(level3[0], level3[1], level3[2]);
-    level4[1] = carry3(level3[0], level3[1], level3[2]);
-    level4[2] = level3[3];
-  end
-
-  always_ff @(posedge stage_clk) begin
-    partial_sum   <= sum3(level4[0], level4[1], level4[2]);
-    partial_carry <= carry3(level4[0], level4[1], level4[2]);
   end
 
   // ==========================================================================
-  // Multiply stage 2: final sum
+  // Multipliers
   // ==========================================================================
 
-  logic [28:0] product;
-  logic [17:0] product_high;
-  logic        product_sticky;
+  for (genvar lane = 0; lane < 2; lane++) begin : lane_block
+    logic [15:0] value;
+    logic [16:0] term [7];
+    logic [28:0] row  [7];
 
-  assign product = partial_sum + partial_carry;
+    assign value = sample[16 * lane +: 16];
 
-  // Bits 10 to 0 matter only for a tie and are kept as one sticky bit
-  always_ff @(posedge stage_clk) begin
-    product_high   <= product[28:11];
-    product_sticky <= |product[10:0];
-  end
+    // Rows carry an inverted sign bit and a constant one above it instead of
+    // a sign extension (row 0 uses the equivalent ~s s s), and each negation
+    // bit sits in a free slot of the next row. The constant ones in the low
+    // slots add 2047 for rounding. Bit 0 of row 2 adds the last unit of 2048
+    // for a value that is not negative, which makes ties round away from zero.
+    always_comb begin
+      for (int digit = 0; digit < 7; digit++) begin
+        term[digit] = ({17{one[digit]}} & {value[15], value}) | ({17{two[digit]}} & {value, 1'b0});
+        term[digit] = term[digit] ^ {17{negative[digit]}};
+      end
 
-  // ==========================================================================
-  // Rounding and saturation
-  // ==========================================================================
+      row[0] = {10'd0, ~term[0][16], term[0][16], term[0]};
+      row[1] = {9'd0, 1'b1, ~term[1][16], term[1][15:0], 1'b0, negative[0]};
+      row[2] = {7'd0, 1'b1, ~term[2][16], term[2][15:0], 1'b0, negative[1], 1'b1, ~value[15]};
+      row[3] = {5'd0, 1'b1, ~term[3][16], term[3][15:0], 1'b0, negative[2], 4'hd};
+      row[4] = {3'd0, 1'b1, ~term[4][16], term[4][15:0], 1'b0, negative[3], 6'h30};
+      row[5] = {1'd0, 1'b1, ~term[5][16], term[5][15:0], 1'b0, negative[4], 8'hc0};
+      row[6] = {~term[6][16], term[6][15:0], negative[5], ~negative[5], 10'h300};
+    end
 
-  logic        round_up;
-  logic [17:0] rounded;
+    // carry-save tree
+    logic [28:0] level1 [5];
+    logic [28:0] level2 [4];
+    logic [28:0] level3 [3];
+    logic [28:0] tree_sum;
+    logic [28:0] tree_carry;
 
-  // Ties round away from zero, so a negative product needs a nonzero bit below the half
-  assign round_up = product_high[0] && (!product_high[17] || product_sticky);
-  assign rounded  = {product_high[17], product_high[17:1]} + 18'(round_up);
-  assign clamped  = rounded[17:15] != 3'b000 && rounded[17:15] != 3'b111;
+    always_comb begin
+      level1[0] = sum3(row[0], row[1], row[2]);
+      level1[1] = carry3(row[0], row[1], row[2]);
+      level1[2] = sum3(row[3], row[4], row[5]);
+      level1[3] = carry3(row[3], row[4], row[5]);
+      level1[4] = row[6];
 
-  always_ff @(posedge stage_clk) begin
-    if (!clamped) begin
-      result <= rounded[15:0];
-    end else if (rounded[17]) begin
-      result <= 16'h8000;
-    end else begin
-      result <= 16'h7fff;
+      level2[0] = sum3(level1[0], level1[1], level1[2]);
+      level2[1] = carry3(level1[0], level1[1], level1[2]);
+      level2[2] = level1[3];
+      level2[3] = level1[4];
+
+      level3[0] = sum3(level2[0], level2[1], level2[2]);
+      level3[1] = carry3(level2[0], level2[1], level2[2]);
+      level3[2] = level2[3];
+
+      tree_sum   = sum3(level3[0], level3[1], level3[2]);
+      tree_carry = carry3(level3[0], level3[1], level3[2]);
+    end
+
+    // Bits 11 to 0 are resolved here and only their carry is kept
+    // verilator lint_off UNUSEDSIGNAL
+    logic [12:0] low_sum;
+    logic [17:0] product;
+    // verilator lint_on UNUSEDSIGNAL
+
+    logic [16:0] partial_sum;
+    logic [16:0] partial_carry;
+    logic        partial_low;
+
+    assign low_sum = 13'(tree_sum[11:0]) + 13'(tree_carry[11:0]);
+
+    always_ff @(posedge stage_clk) begin
+      partial_sum   <= tree_sum[28:12];
+      partial_carry <= tree_carry[28:12];
+      partial_low   <= low_sum[12];
+    end
+
+    // final sum
+    logic [16:0] quotient;
+
+    assign product = {partial_sum, 1'b1} + {partial_carry, partial_low};
+
+    always_ff @(posedge stage_clk) begin
+      quotient <= product[17:1];
+    end
+
+    // saturation
+    assign clamped[lane] = quotient[16] != quotient[15];
+
+    always_ff @(posedge stage_clk) begin
+      if (!clamped[lane]) begin
+        result[16 * lane +: 16] <= quotient[15:0];
+      end else if (quotient[16]) begin
+        result[16 * lane +: 16] <= 16'h8000;
+      end else begin
+        result[16 * lane +: 16] <= 16'h7fff;
+      end
     end
   end
 
