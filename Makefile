@@ -35,7 +35,7 @@ check-vectors:
 # -----------------------------------------------------------------------------
 
 bench:
-	$(SIGNOFF) run signoff/minnow_im.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/minnow_im.toml --only lock,design,bench,coverage,mutants
 
 # -----------------------------------------------------------------------------
 # Flow
@@ -50,7 +50,7 @@ PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 # -----------------------------------------------------------------------------
 
 ci: model-test check-vectors
-	$(SIGNOFF) run signoff/minnow_im.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/minnow_im.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place check-place
 	$(SIGNOFF) run signoff/minnow_im.toml --early $(PLACED_ODB)
 

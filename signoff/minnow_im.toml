@@ -29,6 +29,32 @@ sdc  = ["constraints/minnow_im_shift.sdc"]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 # -----------------------------------------------------------------------------
+# Port budgets beyond the functional ones
+# -----------------------------------------------------------------------------
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name      = "in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 [[inserted]]
