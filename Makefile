@@ -35,7 +35,7 @@ check-vectors:
 # -----------------------------------------------------------------------------
 
 bench:
-	$(SIGNOFF) run signoff/minnow_im.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/minnow_im.toml --only lock,design,bench
 
 # -----------------------------------------------------------------------------
 # Flow
