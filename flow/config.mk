@@ -69,6 +69,7 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.50
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/supply_connect.tcl
 export SCAN_CHAINS            = 8
 
 # ------------------------------------------------------------------------------

@@ -11,5 +11,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+global_connect
 
 report_clock_latency -clock clk
