@@ -29,6 +29,7 @@ export ADDITIONAL_LIBS = $(SRAM_LIB)/$(SRAM)_slow_1p08V_125C.lib
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)/$(SRAM)_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES  = $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_LIB)/$(SRAM)_typ_1p20V_25C.lib
 export LIB_FILES      = $(SLOW_LIB_FILES)
 
 # ------------------------------------------------------------------------------
