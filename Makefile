@@ -10,7 +10,7 @@ SIGNOFF      ?= signoff
 
 export BUILD FLOW_THREADS
 
-.PHONY: all ci test model-test vectors check-vectors bench early signoff release clean
+.PHONY: all ci test model-test vectors check-vectors bench signoff check-final clean
 
 all: place
 
@@ -42,6 +42,7 @@ bench:
 # -----------------------------------------------------------------------------
 
 include flow/flow.mk
+include flow/checks.mk
 
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
@@ -55,6 +56,25 @@ ci: model-test check-vectors
 	$(SIGNOFF) run signoff/minnow_im.toml --early $(PLACED_ODB)
 
 test: ci
+
+# -----------------------------------------------------------------------------
+# Sign-off: every level from a clean checkout, then the project's own checks
+# -----------------------------------------------------------------------------
+# The own checks run even when the sign-off command fails, so that every miss
+# is known; the target fails if any of them fails.
+signoff: finish
+	status=0; \
+	$(SIGNOFF) run signoff/minnow_im.toml || status=1; \
+	$(MAKE) check-final || status=1; \
+	exit $$status
+
+check-final:
+	status=0; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) xprop-sim || status=1; \
+	$(MAKE) clock-report || status=1; \
+	RESULTS_DIR=$(FLOW_RESULTS) FLOW_CONFIG=flow/config.mk openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/vectors

@@ -14,3 +14,12 @@ scan-sim:
 # Control outputs of the RTL out of reset
 xprop-sim:
 	BUILD=$(BUILD) scripts/xprop_sim.sh
+
+# Clock insertion and skew of the routed layout at each corner
+FINAL_SPEF ?= $(BUILD)/flow/results/ihp-sg13g2/minnow_im/base/6_final.spef
+
+.PHONY: clock-report
+clock-report:
+	ODB=$(SCAN_DB) SRAM_LIB_DIR=$(BUILD)/flow/kit \
+	    SPEF_SLOW=$(FINAL_SPEF) SPEF_TYP=$(FINAL_SPEF) SPEF_FAST=$(FINAL_SPEF) \
+	    openroad -exit -no_splash -threads 4 scripts/clock_report.tcl

@@ -54,6 +54,7 @@ export MAKE_TRACKS         = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL       = $(PROJECT_DIR)/flow/routing_layers.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/pin_place.tcl
+export POST_TAPCELL_TCL    = $(PROJECT_DIR)/flow/bank_regions.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
 
 export CORE_UTILIZATION_TARGET = 0.52

@@ -261,7 +261,7 @@ def main():
     ]
     # Every row raised and a narrow flag margin make each floor visible in the
     # flags, so a wrong sorter entry anywhere in the range shows at the output.
-    for k in (5, 11, 14, 22, 27, 60):
+    for k in range(32):
         extremes.append((radar_segment(rng).cells, Config(k, 0, 40, 0),
                          f"floor entry {k} seen through the flags of raised rows"))
     configs = [config for cells, config, note in extremes]

@@ -182,10 +182,11 @@ module im_apb_regs (
   // setup phase on, so prdata and pslverr leave from flip-flops and no
   // combinational path runs from the APB inputs to its outputs. They have no
   // reset, to be correct for an access that completes in the first cycle
-  // after presetn.
+  // after presetn, but they also load during reset so that they are never
+  // unknown once it ends.
   im_clock_gate u_response_gate (
     .clk       (pclk),
-    .enable    (apb_psel),
+    .enable    (apb_psel | ~presetn),
     .scan_en   (scan_en),
     .gated_clk (response_clk)
   );

@@ -277,7 +277,9 @@ module im_excise (
     stage3_data         <= stage2_data;
     stage3_flag         <= flag;
     stage3_target       <= target;
-    stage3_log_mag      <= log_mag;
+    for (int channel = 0; channel < 4; channel++) begin
+      stage3_log_mag[channel] <= log_mag[channel];
+    end
     stage3_raised       <= stage2_raised;
     stage3_row_first    <= stage2_row_first;
     stage3_segment_last <= stage2_segment_last;
@@ -308,7 +310,9 @@ module im_excise (
 
   always_ff @(posedge stage4_clk) begin
     stage4_data <= stage3_data;
-    stage4_gain <= gain;
+    for (int channel = 0; channel < 4; channel++) begin
+      stage4_gain[channel] <= gain[channel];
+    end
   end
 
   // ==========================================================================
