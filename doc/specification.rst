@@ -43,24 +43,32 @@ The design contains the units below. SRAMs, clock gates and synchronisers sit
 behind the wrappers im_sram_1024x64, im_clock_gate and im_sync or
 im_reset_sync.
 
-================== ============================================================ ==============
-Unit               Function                                                     Cells (est.)
-================== ============================================================ ==============
-im_in_buffer       4-entry input FIFO with registered in_ready                  700
-im_cube_ctrl       stream counters, address mapping, bank slots, dependencies   900
-im_cube_bank (x4)  two SRAMs, falling-edge input registers, capture register    4 x 400
-im_row_stats       log-magnitudes, channel mean, raise, 4-entry floor FIFO      1,200 + 4 x 550
-im_sorter          SORT_ENTRIES-entry insertion sorter                          5,000
-im_excise          log-magnitudes, flags, target, gain, rescale, counts         11,000 + 4 x 550
-im_out_buffer      head skid and 2-entry output buffer                          1,300
-im_apb_regs        APB3 slave, staging and count registers                      900
-im_cdc_handshake   configuration and count transfers between clocks             400
-trees and repair   clock tree, scan-enable tree, tie cells, repair buffers       4,000
-================== ============================================================ ==============
+================== ============================================================ ============ ===========
+Unit               Function                                                     Plan (est.)  Synthesis
+================== ============================================================ ============ ===========
+im_in_buffer       4-entry input FIFO with registered in_ready                  700          1,338
+im_cube_ctrl       stream counters, address mapping, bank slots, dependencies   900          2,124
+im_cube_bank (x4)  two SRAMs, falling-edge input registers, capture register    4 x 400      4 x 279
+im_row_stats       log-magnitudes, mean, sorter, raise, 4-entry floor FIFO      8,400        7,497
+im_excise          log-magnitudes, flags, target, gain, rescale, counts         13,200       15,024
+im_out_buffer      head skid and 2-entry output buffer                          1,300        3,221
+im_apb_regs        APB3 slave, staging and count registers                      900          243
+im_cdc_handshake   configuration and count transfers between clocks             400          195
+top and wrappers   resets, count word, wrappers                                               81
+trees and repair   clock tree, scan-enable tree, tie cells, repair buffers       4,000        5,980
+================== ============================================================ ============ ===========
 
-The total is about 31,500 cells with SORT_ENTRIES = 64 and about 29,000 with
-SORT_ENTRIES = 32 (even range bins only). SORT_ENTRIES is set from the cell
-count of the first synthesis. Constant SRAM inputs and the reset pins of
+The plan's estimate was about 31,500 cells with SORT_ENTRIES = 64 and about
+29,000 with 32 (even range bins only). SORT_ENTRIES is set from the cell count
+of the first synthesis: 36,206 cells with 64 entries and 33,662 with 32 (runs
+r01 and r02), so it is 32. The synthesis column is the count with 32 entries
+and the radix-4 rescale (30,839 cells, run r03). Placement added 5,980 cells
+(tie cells, repair buffers and the scan-enable tree) for 36,819 placed
+standard cells. The excision unit and the output buffer are larger than
+planned: the kit has no adder cells, so each rescale unit takes about 1,780
+cells, and the head skid holds six 161-bit entries.
+
+Constant SRAM inputs and the reset pins of
 flip-flops without a functional reset are tied through common tie cells at the
 kit's fanout limit of 8.
 

@@ -2,9 +2,9 @@
 .. r02_sort32_stock_tree.rst  32 sorter entries and the stock clock tree
 .. ============================================================================
 
-=============================================
+==============================================
 r02 32 sorter entries and the stock clock tree
-=============================================
+==============================================
 
 Commit a4bd5fc (flow through ``make -f flow/flow.mk cts``), 8 threads.
 

@@ -1,0 +1,26 @@
+.. ============================================================================
+.. index.rst  Table of flow runs
+.. ============================================================================
+
+=========
+Flow runs
+=========
+
+The table lists every flow run that decided something. Slack is at the slow
+corner (1.08 V, 125 C) in func mode, with the SDC named, from placement
+parasitics up to the clock tree and from extracted parasitics after routing.
+Overflow is the global router's total. Area is the standard-cell area without
+fill. A dash means that the run did not reach the stage that gives the figure.
+
+=== ======== ============ ========== ========= ========= ======= ===== ========== ===========================================
+Run Commit   Stage        WNS (ns)   TNS (ns)  Hold (ns) Overfl. DRC   Area (um2) Record
+=== ======== ============ ========== ========= ========= ======= ===== ========== ===========================================
+r01 03b4fb4  placement    -5.06 flow -2,132    n/a       -       -     689,964    r01_first_placement.rst
+r02 a4bd5fc  clock tree   +0.089     0         +0.050    -       -     688,705    r02_sort32_stock_tree.rst
+r03 c1ad601  routing      -          -         -         -       -     652,446    r03_first_route.rst
+=== ======== ============ ========== ========= ========= ======= ===== ========== ===========================================
+
+For r01 the slack is the flow SDC's, before the scan-enable paths were taken
+out of it; with the corrected constraints the same placement had no setup
+violation. r02's figures are those printed by the repair after the stock clock
+tree, at placement parasitics.
