@@ -54,7 +54,6 @@ export MAKE_TRACKS         = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL       = $(PROJECT_DIR)/flow/routing_layers.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/pin_place.tcl
-export POST_TAPCELL_TCL    = $(PROJECT_DIR)/flow/bank_regions.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
 
 export CORE_UTILIZATION_TARGET = 0.52
@@ -71,6 +70,7 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.50
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL         = $(PROJECT_DIR)/flow/bank_regions.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/supply_connect.tcl
 export SCAN_CHAINS            = 8
 
@@ -82,6 +82,7 @@ export CTS_BUF_DISTANCE       = 100
 export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
 export FLOW_SDC               = $(PROJECT_DIR)/constraints/minnow_im_flow.sdc
 

@@ -1,29 +1,38 @@
 # ==============================================================================
-# cts.tcl  Clock trunk, channel taps and tree setup
+# cts.tcl  Clock trunk, channel taps and balanced clk tree
 # ==============================================================================
 
-global cts_dbu trunk_pitch channel_reach trunk_nets west_edge east_edge centre_y
+global cts_dbu trunk_pitch trunk_nets channel_box tap_point keepouts gate_spots held_buffers \
+    leaf_branches sram_master tap_master gate_buffer_master pad_master pad_stage pad_passes pad_count
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
+# ------------------------------------------------------------------------------
+# Cells and distances
+# ------------------------------------------------------------------------------
 set sram_master          RM_IHPSG13_1P_1024x64_c2_bm_bist
 set trunk_master         sg13g2_buf_16
 set tap_master           sg13g2_buf_8
-set sram_buffer_master   sg13g2_buf_4
-set bank_inverter_master sg13g2_inv_4
+set gate_buffer_master   sg13g2_buf_8
+set pad_master           sg13g2_buf_8
+set bank_inverter_master sg13g2_inv_8
 
-# Trunk buffer pitch and channel reach (um), SRAM leaf chain length
-set trunk_pitch   600
-set channel_reach 250
-set sram_stages   2
+# Distances in um, pad stage in ns
+set trunk_pitch          1000
+set subtree_pitch        250
+set pad_stage            0.10
+set pad_passes           3
 
-# Ungated flip-flops get these extra buffers ahead of their tap, in place of
-# the clock gate and its buffer that every gated flip-flop sees.
-set register_stages 5
+set cts_dbu              $dbu
+set pad_count            0
+set held_buffers         {}
 
-set cts_dbu $dbu
+# Clock nets are routed on Metal4 and Metal5, so the estimate for the tree
+# takes their resistance and capacitance in place of the platform's single
+# clock wire figure, which is close to Metal2.
+set_wire_rc -clock -layers {Metal4 Metal5}
 
 proc um {value} {
     return [expr {round($value * $::cts_dbu)}]
@@ -52,6 +61,32 @@ proc input_iterm {inst} {
     return NULL
 }
 
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc move_loads {loads net} {
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
 # Places a buffer at (x, y) in DBU, driven from a net, and returns its output net
 proc add_buffer {name master x y input_net} {
     set block [ord::get_db_block]
@@ -61,7 +96,8 @@ proc add_buffer {name master x y input_net} {
     [input_iterm $inst] connect $input_net
     [output_iterm $inst] connect $output
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus FIRM
+    lappend ::held_buffers $inst
     return $output
 }
 
@@ -112,177 +148,309 @@ utl::info FLW 401 [format "clk drives %d registers, %d clock gates, %d bank inve
     [llength $registers] [llength $gates] [llength $bank_inverters] [llength $srams]]
 
 # ------------------------------------------------------------------------------
-# Columns and channels
+# Channels
 # ------------------------------------------------------------------------------
+# A channel is the space between the facing pin edges of one SRAM pair. Its
+# tap sits midway between the two SRAM clock pins.
 set core     [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 
-set west_edge [$core xMin]
-set east_edge [$core xMax]
-set channels  {}
+set channels [dict create]
+set bank_channel [dict create]
 foreach iterm $srams {
     set box [[$iterm getInst] getBBox]
-    if {[$box xMin] < $centre_x} {
-        set west_edge [expr {max($west_edge, [$box xMax])}]
-        set side west
-    } else {
-        set east_edge [expr {min($east_edge, [$box xMin])}]
-        set side east
-    }
-    # The clock pin sits on the edge that faces the channel
+    set side [expr {[$box xMin] < $centre_x ? "west" : "east"}]
     set clock_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
     set row [expr {$clock_y < $centre_y ? 0 : 1}]
     dict lappend channels $side$row $iterm
+    regexp {g_bank\\?\[(\d)} [[$iterm getInst] getName] -> bank
+    dict set bank_channel $bank $side$row
 }
 
-# ------------------------------------------------------------------------------
-# Bank inverters and clock gates
-# ------------------------------------------------------------------------------
-# Each bank inverter is made stronger and given a single buffer as its load.
-# repair_clock_inverters then has nothing to clone, so the falling-edge
-# registers keep one inverter per bank.
-set gated_nets {}
-foreach iterm $bank_inverters {
-    set inst   [$iterm getInst]
-    set output [[output_iterm $inst] getNet]
+set channel_box [dict create]
+set tap_point   [dict create centre [list $pin_x $centre_y]]
+dict for {channel pins} $channels {
+    set xs {}
+    set ys {}
+    set x0 {}
+    set x1 {}
+    foreach iterm $pins {
+        set pin [$iterm getBBox]
+        lappend xs [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        lappend ys [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set box [[$iterm getInst] getBBox]
+        lappend x0 [$box xMin]
+        lappend x1 [$box xMax]
+    }
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    dict set channel_box $channel [list [tcl::mathfunc::min {*}$x0] $y0 [tcl::mathfunc::max {*}$x1] $y1]
+    dict set tap_point $channel [list [expr {round([tcl::mathfunc::max {*}$xs])}] [expr {($y0 + $y1) / 2}]]
+}
+
+proc region_of {inst} {
     lassign [centre_of $inst] x y
-    $inst swapMaster [$db findMaster $bank_inverter_master]
-    set loads {}
-    foreach load [$output getITerms] {
-        if {[$load isInputSignal]} {
-            lappend loads $load
+    dict for {channel box} $::channel_box {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return $channel
         }
     }
-    regexp {g_bank\\?\[(\d)} [$inst getName] -> bank
-    set net [add_buffer clk_inverted_bank$bank $tap_master $x [expr {$y + [um 4]}] $output]
-    foreach load $loads {
-        $load disconnect
-        $load connect $net
-    }
-    lappend gated_nets $net
-}
-
-# The clock gates have the kit's weakest drive, so each gate gets a buffer
-# beside it that drives the tree below it.
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_*gcp_* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set gclk  [$inst findITerm GCLK]
-    set gated [$gclk getNet]
-    if {$gated eq "NULL"} {
-        continue
-    }
-    lassign [centre_of $inst] x y
-    set local [odb::dbNet_create $block [$gated getName]_local]
-    $local setSigType CLOCK
-    $gclk disconnect
-    $gclk connect $local
-    set buffer [odb::dbInst_create $block [$db findMaster $tap_master] [$gated getName]_buffer]
-    [input_iterm $buffer] connect $local
-    [output_iterm $buffer] connect $gated
-    $buffer setLocation [expr {$x + [um 6]}] $y
-    $buffer setPlacementStatus PLACED
-    lappend gated_nets $gated
+    return centre
 }
 
 # ------------------------------------------------------------------------------
 # Trunk
 # ------------------------------------------------------------------------------
+# North from the pin to the core centre, then west and east to the mouths of
+# the SRAM columns, then into each channel as far as its SRAM clock pins.
 set trunk_nets {}
 set pin_net [add_buffer clk_trunk_pin $trunk_master $pin_x [expr {$pin_y + [um 10]}] $clock_net]
 lappend trunk_nets $pin_net
 set centre_net [add_run clk_trunk_north $trunk_master [list $pin_x [expr {$pin_y + [um 10]}]] \
     [list $pin_x $centre_y] $pin_net]
 
-set column_x [dict create west [expr {$west_edge + [um 20]}] east [expr {$east_edge - [um 20]}]]
-set branch_net {}
+set mouth_x [dict create]
+dict for {channel box} $channel_box {
+    lassign $box x0 y0 x1 y1
+    set side [string range $channel 0 3]
+    dict set mouth_x $side [expr {$side eq "west" ? $x1 + [um 20] : $x0 - [um 20]}]
+}
+
+set branch_net [dict create]
 foreach side {west east} {
     dict set branch_net $side [add_run clk_trunk_$side $trunk_master [list $pin_x $centre_y] \
-        [list [dict get $column_x $side] $centre_y] $centre_net]
+        [list [dict get $mouth_x $side] $centre_y] $centre_net]
+}
+
+set tap_root [dict create centre $centre_net]
+dict for {channel point} $tap_point {
+    if {$channel eq "centre"} {
+        continue
+    }
+    set side [string range $channel 0 3]
+    dict set tap_root $channel [add_run clk_trunk_$channel $trunk_master \
+        [list [dict get $mouth_x $side] $centre_y] $point [dict get $branch_net $side]]
+}
+foreach side {west east} {
+    dict set tap_point $side [list [dict get $mouth_x $side] $centre_y]
+    dict set tap_root  $side [dict get $branch_net $side]
+}
+
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+# Every gate has the kit's weakest drive, so it drives one buffer beside it
+# and that buffer drives the subtree of the gated net. A gated net with
+# flip-flops in more than one region is split into one part a region, each
+# with a buffer amid its flip-flops, because a single subtree would run
+# over the SRAMs with long, slow wires.
+
+# Buffers a gate and returns the nets that get subtrees
+proc buffer_gate {inst} {
+    set block [ord::get_db_block]
+    set gclk  [$inst findITerm GCLK]
+    set gated [$gclk getNet]
+    lassign [centre_of $inst] x y
+    set local [odb::dbNet_create $block [$gated getName]_local]
+    $local setSigType CLOCK
+    $gclk disconnect
+    $gclk connect $local
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::gate_buffer_master] \
+        [$gated getName]_buffer]
+    [input_iterm $buffer] connect $local
+    [output_iterm $buffer] connect $gated
+    $buffer setLocation [expr {$x + [um 6]}] $y
+    $buffer setPlacementStatus FIRM
+    lappend ::held_buffers $buffer
+
+    set parts [dict create]
+    foreach load [loads_of $gated] {
+        dict lappend parts [region_of [$load getInst]] $load
+    }
+    if {[dict size $parts] < 2} {
+        return [list $gated]
+    }
+    set nets {}
+    dict for {region loads} $parts {
+        lassign [middle_of $loads] x y
+        set net [add_buffer [$gated getName]_$region $::tap_master $x $y $gated]
+        move_loads $loads $net
+        lappend nets $net
+    }
+    return $nets
+}
+
+# Middle of the bounding box of some pins, moved off any SRAM keep-out
+proc middle_of {iterms} {
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    foreach iterm $iterms {
+        lassign [centre_of [$iterm getInst]] x y
+        set x0 [expr {min($x0, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set x1 [expr {max($x1, $x)}]
+        set y1 [expr {max($y1, $y)}]
+    }
+    set x [expr {round(($x0 + $x1) / 2)}]
+    set y [expr {round(($y0 + $y1) / 2)}]
+
+    # Flip-flops on both sides of an SRAM are reached around its end, so the
+    # point leaves it sideways towards the core centre. Otherwise it goes to
+    # the nearer long edge.
+    set core        [[ord::get_db_block] getCoreArea]
+    set core_centre [expr {([$core xMin] + [$core xMax]) / 2}]
+    for {set round 0} {$round < 4} {incr round} {
+        set inside {}
+        foreach box $::keepouts {
+            if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                set inside $box
+                break
+            }
+        }
+        if {$inside eq ""} {
+            break
+        }
+        if {$y0 < [$inside yMin] && $y1 > [$inside yMax]} {
+            set x [expr {[$inside xMin] < $core_centre ? [$inside xMax] + [um 5] : [$inside xMin] - [um 5]}]
+        } elseif {$y - [$inside yMin] < [$inside yMax] - $y} {
+            set y [expr {[$inside yMin] - [um 5]}]
+        } else {
+            set y [expr {[$inside yMax] + [um 5]}]
+        }
+    }
+    return [list $x $y]
+}
+
+# Each gate moves to the middle of its flip-flops, or to the nearest free
+# point when that lies on an SRAM, so that its subtree is as shallow as the
+# spread of its flip-flops allows. Gates whose flip-flops fill both channels
+# of a column end up at the column mouth.
+set gate_spots [dict create]
+set keepouts {}
+foreach blockage [$block getBlockages] {
+    lappend keepouts [$blockage getBBox]
+}
+
+proc move_gate {inst} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        return
+    }
+    lassign [middle_of [loads_of $gated]] x y
+
+    # The tree builder drops sinks that sit exactly on top of each other
+    while {[dict exists $::gate_spots $x,$y]} {
+        set y [expr {$y + [um 4]}]
+    }
+    dict set ::gate_spots $x,$y 1
+    $inst setLocation $x $y
+}
+
+proc nearest_tap {inst} {
+    lassign [centre_of $inst] x y
+    set best ""
+    dict for {name point} $::tap_point {
+        lassign $point px py
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+foreach iterm $gates {
+    move_gate [$iterm getInst]
+}
+
+set leaf_branches {}
+foreach iterm $gates {
+    if {[[[$iterm getInst] findITerm GCLK] getNet] ne "NULL"} {
+        lappend leaf_branches {*}[buffer_gate [$iterm getInst]]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Bank inverters
+# ------------------------------------------------------------------------------
+# Each bank inverter moves to its channel tap and hangs on the tap root. It
+# drives a single buffer, which feeds the write data gate and a second buffer
+# for the other falling-edge registers. With one load, repair_clock_inverters
+# leaves the inverter alone, so every bank keeps exactly one.
+set inverter_roots [dict create]
+foreach iterm $bank_inverters {
+    set inst [$iterm getInst]
+    regexp {g_bank\\?\[(\d)} [$inst getName] -> bank
+    set channel [dict get $bank_channel $bank]
+    lassign [dict get $tap_point $channel] x y
+    $inst swapMaster [$db findMaster $bank_inverter_master]
+    $inst setLocation [expr {$x + [um 8]}] [expr {$y - [um 8]}]
+    set inverted [[output_iterm $inst] getNet]
+    set registers_only {}
+    foreach load [loads_of $inverted] {
+        if {[string match sg13g2_*gcp_* [[[$load getInst] getMaster] getName]]} {
+            set din_gate [$load getInst]
+        } else {
+            lappend registers_only $load
+        }
+    }
+    set root [add_buffer clk_inverted_bank$bank $tap_master [expr {$x + [um 20]}] [expr {$y - [um 8]}] $inverted]
+    move_loads [list [$din_gate findITerm CLK]] $root
+    set net [add_buffer clk_falling_bank$bank $tap_master [expr {$x + [um 32]}] [expr {$y - [um 8]}] $root]
+    move_loads $registers_only $net
+    lappend leaf_branches $net
+    move_gate $din_gate
+    lappend leaf_branches {*}[buffer_gate $din_gate]
+    dict set inverter_roots $channel $iterm
 }
 
 # ------------------------------------------------------------------------------
 # Taps
 # ------------------------------------------------------------------------------
-# Each region has one tap for flip-flops and one for clock gates and bank
-# inverters, so that the gated branches start from the same trunk point.
-proc region_of {inst} {
-    lassign [centre_of $inst] x y
-    if {$x < $::west_edge + [um $::channel_reach]} {
-        set side west
-    } elseif {$x > $::east_edge - [um $::channel_reach]} {
-        set side east
-    } else {
-        return centre
-    }
-    return $side[expr {$y < $::centre_y ? 0 : 1}]
-}
-
-set tap_point [dict create centre [list $pin_x $centre_y]]
-foreach side {west east} {
-    foreach row {0 1} {
-        set ys {}
-        foreach iterm [dict get $channels $side$row] {
-            lappend ys [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
-        }
-        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-        dict set tap_point $side$row [list [dict get $column_x $side] $y]
-    }
-}
-
-set tap_root [dict create centre $centre_net]
-foreach side {west east} {
-    foreach row {0 1} {
-        dict set tap_root $side$row [add_run clk_trunk_$side$row $trunk_master \
-            [list [dict get $column_x $side] $centre_y] [dict get $tap_point $side$row] \
-            [dict get $branch_net $side]]
-    }
-}
-
+# Each region has one tap for flip-flops and one for clock gates, so that
+# every gated branch starts from the same trunk point as the free ones.
 set tap_loads [dict create]
 foreach iterm $registers {
     dict lappend tap_loads "[region_of [$iterm getInst]] registers" $iterm
 }
-foreach iterm [concat $gates $bank_inverters] {
-    dict lappend tap_loads "[region_of [$iterm getInst]] gates" $iterm
+foreach iterm $gates {
+    dict lappend tap_loads "[nearest_tap [$iterm getInst]] gates" $iterm
 }
 
 set tap_nets {}
 dict for {tap loads} $tap_loads {
     lassign $tap region kind
     lassign [dict get $tap_point $region] x y
-    set net [dict get $tap_root $region]
-    if {$kind eq "registers"} {
-        for {set stage 1} {$stage <= $register_stages} {incr stage} {
-            set net [add_buffer clk_match_${region}_$stage $tap_master $x [expr {$y + [um 4] * ($stage + 1)}] $net]
-        }
-    }
-    set net [add_buffer clk_tap_${region}_$kind $tap_master $x [expr {$y + [um 4]}] $net]
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $net
-    }
+    set offset [expr {$kind eq "registers" ? [um 4] : [um -4]}]
+    set net [add_buffer clk_tap_${region}_$kind $tap_master $x [expr {$y + $offset}] [dict get $tap_root $region]]
+    move_loads $loads $net
     lappend tap_nets $net
+    if {$kind eq "registers"} {
+        lappend leaf_branches $net
+    }
+}
+
+dict for {channel iterm} $inverter_roots {
+    $iterm disconnect
+    $iterm connect [dict get $tap_root $channel]
 }
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------------------
-# The SRAM pairs stay off the tree builder, which would put them on a macro
-# tree of their own and pad it. Each pair hangs on a short chain from its
-# channel tap that matches the channel registers' latency.
-foreach region [dict keys $channels] {
-    lassign [dict get $tap_point $region] x y
-    set net [dict get $tap_root $region]
-    for {set stage 1} {$stage <= $sram_stages} {incr stage} {
-        set net [add_buffer clk_sram_${region}_$stage $sram_buffer_master $x [expr {$y - [um 4] * $stage}] $net]
-    }
-    foreach iterm [dict get $channels $region] {
-        $iterm disconnect
-        $iterm connect $net
-    }
+# Both SRAMs of a channel hang on one buffer at the channel tap, which the
+# tree builder leaves alone. Left to it, they would get a macro tree of their
+# own, padded against the registers.
+dict for {channel pins} $channels {
+    lassign [dict get $tap_point $channel] x y
+    set net [add_buffer clk_sram_$channel $tap_master $x [expr {$y - [um 12]}] [dict get $tap_root $channel]]
+    move_loads $pins $net
+    lappend leaf_branches $net
 }
 
 # ------------------------------------------------------------------------------
@@ -294,28 +462,175 @@ foreach net $trunk_nets {
 }
 
 # ------------------------------------------------------------------------------
+# Branch balancing
+# ------------------------------------------------------------------------------
+# Each leaf branch is padded at its root until its latest sink meets the
+# latest sink of the whole tree. Sinks are counted at their active edge, so a
+# falling-edge register counts from the fall of clk.
+proc sink_latencies {} {
+    estimate_parasitics -placement
+    set half [expr {[get_property [get_clocks clk] period] / 2.0}]
+    set latency [dict create]
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+        dict set latency [get_full_name $pin] [get_property $pin arrival_max_rise]
+    }
+    foreach pin [all_registers -fall_clock clk -edge_triggered -clock_pins] {
+        dict set latency [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] - $half}]
+    }
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::sram_master"] \
+                     -filter "name == A_CLK"] {
+        dict set latency [get_full_name $pin] [get_property $pin arrival_max_rise]
+    }
+    return $latency
+}
+
+proc branch_range {net latency} {
+    set earliest 1e9
+    set latest  -1e9
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets current]
+        foreach load [loads_of $current] {
+            set inst [$load getInst]
+            set name [string map {\\ ""} [$inst getName]]/[[$load getMTerm] getName]
+            if {[dict exists $latency $name]} {
+                set value [dict get $latency $name]
+                set earliest [expr {min($earliest, $value)}]
+                set latest   [expr {max($latest, $value)}]
+            } elseif {[string match {sg13g2_[bi][un][fv]_*} [[$inst getMaster] getName]]} {
+                # Dummy loads from the tree builder have no output net
+                set output [[output_iterm $inst] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            }
+        }
+    }
+    return [list $earliest $latest]
+}
+
+proc add_pads {net count} {
+    set block  [ord::get_db_block]
+    set driver [driver_of $net]
+    lassign [centre_of [$driver getInst]] x y
+    incr ::pad_count
+    set input [odb::dbNet_create $block clk_pad$::pad_count]
+    $input setSigType CLOCK
+    $driver disconnect
+    $driver connect $input
+    for {set i 1} {$i <= $count} {incr i} {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::pad_master] clk_pad${::pad_count}_$i]
+        [input_iterm $inst] connect $input
+        if {$i < $count} {
+            set input [odb::dbNet_create $block clk_pad${::pad_count}_$i]
+            $input setSigType CLOCK
+            [output_iterm $inst] connect $input
+        } else {
+            [output_iterm $inst] connect $net
+        }
+        $inst setLocation [expr {$x + [um 4] * $i}] $y
+        $inst setPlacementStatus PLACED
+    }
+}
+
+proc balance_branches {} {
+    set_propagated_clock [all_clocks]
+    for {set pass 1} {$pass <= $::pad_passes} {incr pass} {
+        set latency [sink_latencies]
+        set ranges [dict create]
+        set target -1e9
+        set floor   1e9
+        foreach net $::leaf_branches {
+            set range [branch_range $net $latency]
+            # A branch with no clk sink at its active edge is left as built
+            if {[lindex $range 0] > [lindex $range 1]} {
+                continue
+            }
+            dict set ranges $net $range
+            set target [expr {max($target, [lindex $range 1])}]
+            set floor  [expr {min($floor, [lindex $range 0])}]
+        }
+        utl::info FLW 402 [format "Balancing pass %d: sinks from %.3f to %.3f ns" $pass $floor $target]
+        if {$pass == 1} {
+            foreach {net range} [lsort -stride 2 -index {1 1} -real -decreasing $ranges] {
+                utl::report [format "  %-60s %6.3f %6.3f" [$net getName] {*}$range]
+            }
+        }
+        set padded 0
+        dict for {net range} $ranges {
+            set count [expr {int(floor(($target - [lindex $range 1]) / $::pad_stage))}]
+            if {$count > 0} {
+                add_pads $net $count
+                incr padded $count
+            }
+        }
+        if {$padded == 0} {
+            break
+        }
+    }
+    unset_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
 # Tree builder arguments
 # ------------------------------------------------------------------------------
-set leaf_nets {}
-foreach net [concat $tap_nets $gated_nets] {
-    lappend leaf_nets [$net getName]
+# Every other clock and its gated nets get a stock tree
+set subtree_nets {}
+foreach net [concat $tap_nets $leaf_branches] {
+    if {[lsearch -exact $subtree_nets [$net getName]] < 0} {
+        lappend subtree_nets [$net getName]
+    }
 }
-# Every other clock is named after its port and gets a stock tree
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    if {$name ne "clk"} {
-        lappend leaf_nets [[[$block findBTerm $name] getNet] getName]
+    if {$name eq "clk"} {
+        continue
+    }
+    set root [[$block findBTerm $name] getNet]
+    lappend subtree_nets [$root getName]
+    foreach iterm [$root getITerms] {
+        if {[string match sg13g2_*gcp_* [[[$iterm getInst] getMaster] getName]]} {
+            set gated [[[$iterm getInst] findITerm GCLK] getNet]
+            if {$gated ne "NULL"} {
+                lappend subtree_nets [$gated getName]
+            }
+        }
     }
 }
 
 # The tree builder splits -clk_nets at spaces and looks each name up as
 # written, so the list is joined without Tcl quoting.
 set ::env(CTS_ARGS) [list \
-    -clk_nets [join $leaf_nets " "] \
+    -clk_nets [join $subtree_nets " "] \
     -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+    -distance_between_buffers $subtree_pitch \
     -root_buf $tap_master \
-    -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -dont_use_dummy_load \
     -apply_ndr none \
     -repair_clock_nets]
+
+# The trunk, tap and gate buffers are held in place while the tree builder
+# runs, because it moves the driver of each net that it is given to the root
+# of that net's tree. A clock gate would then drive the whole way.
+#
+# The branches can only be balanced on the built tree, and a second call of
+# the tree builder in one session stops in characterization (CTS-0065). The
+# balancing is therefore chained to the flow's own call, which follows this
+# hook.
+if {[info commands build_clock_tree] eq ""} {
+    rename clock_tree_synthesis build_clock_tree
+    proc clock_tree_synthesis {args} {
+        build_clock_tree {*}$args
+        foreach inst $::held_buffers {
+            $inst setPlacementStatus PLACED
+        }
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match sg13g2_*gcp_* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq "NULL"} {
+                utl::error FLW 403 "Clock gate [$inst getName] lost its clock in the tree builder"
+            }
+        }
+        balance_branches
+    }
+}

@@ -2,7 +2,7 @@
 # routing_layers.tcl  Signal layers and global routing capacity
 # ==============================================================================
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 
 # Metal2 and Metal3 carry most of the cell pin access, so they are derated the
 # most to keep detailed routing short.

@@ -1,7 +1,7 @@
 # ==============================================================================
 # clock_report.tcl  Insertion delay and skew of clk per corner
 # ==============================================================================
-# Usage: ODB=path/to/db.odb [SPEF_SLOW=.. SPEF_TYP=.. SPEF_FAST=..] \
+# Usage: ODB=path/to/db.odb [SPEF_SLOW=.. SPEF_TYP=.. SPEF_FAST=..] [CLOCK_RC=platform] \
 #        openroad -exit -threads 4 scripts/clock_report.tcl
 # Run from the repository root. Without a SPEF, placement parasitics are used.
 
@@ -91,9 +91,16 @@ if {[info exists ::env($spef_variable)]} {
     }
     set parasitics [file tail $::env($spef_variable)]
 } else {
+    # Clock nets route on Metal4 and Metal5 (flow/routing_layers.tcl), so the
+    # estimate takes their figures unless CLOCK_RC=platform asks for the
+    # platform's single clock wire figure.
     source $platform/setRC.tcl
-    estimate_parasitics -placement
     set parasitics placement
+    if {![info exists ::env(CLOCK_RC)] || $::env(CLOCK_RC) ne "platform"} {
+        set_wire_rc -clock -layers {Metal4 Metal5}
+        set parasitics placement-m45
+    }
+    estimate_parasitics -placement
 }
 
 set ::clock_tree_built 1
@@ -115,6 +122,17 @@ set falling     [all_registers -fall_clock clk -edge_triggered -clock_pins]
 set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram"] \
     -filter "name == A_CLK"]
 
+set other_clocked 0
+foreach clock [all_clocks] {
+    if {[get_name $clock] ne "clk"} {
+        incr other_clocked [llength [all_registers -clock $clock -edge_triggered]]
+    }
+}
+set all_registers [llength [all_registers -edge_triggered]]
+if {$all_registers != [llength $rising] + [llength $falling] + $other_clocked} {
+    fail [format "%s: %d of %d flip-flops have no clock" $corner \
+        [expr {$all_registers - [llength $rising] - [llength $falling] - $other_clocked}] $all_registers]
+}
 if {[llength $sram_clocks] != 8} {
     fail "$corner: expected 8 SRAM clock pins, found [llength $sram_clocks]"
 }
@@ -157,7 +175,7 @@ dict for {name entry} $latency {
 set insertion [lindex $latest 0]
 set skew      [expr {$insertion - [lindex $earliest 0]}]
 
-puts [format "%-5s  parasitics %-10s  sinks %5d (%d falling, %d SRAM)" \
+puts [format "%-5s  parasitics %-13s  sinks %5d (%d falling, %d SRAM)" \
     $corner $parasitics [dict size $latency] [llength $falling] [llength $sram_clocks]]
 puts [format "%-5s  insertion  %6.3f ns  %s" $corner $insertion [lindex $latest 1]]
 puts [format "%-5s  earliest   %6.3f ns  %s" $corner [lindex $earliest 0] [lindex $earliest 1]]
