@@ -91,7 +91,8 @@ proc move_loads {loads net} {
 proc add_buffer {name master x y input_net} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block $name]
+    # A net may not share its name with an instance in a Verilog netlist
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [input_iterm $inst] connect $input_net
     [output_iterm $inst] connect $output
@@ -522,7 +523,7 @@ proc add_pads {net count} {
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::pad_master] clk_pad${::pad_count}_$i]
         [input_iterm $inst] connect $input
         if {$i < $count} {
-            set input [odb::dbNet_create $block clk_pad${::pad_count}_$i]
+            set input [odb::dbNet_create $block clk_pad${::pad_count}_${i}_net]
             $input setSigType CLOCK
             [output_iterm $inst] connect $input
         } else {

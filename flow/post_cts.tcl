@@ -13,4 +13,13 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+# A net that carries an instance's name makes the written netlist unreadable
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        utl::warn FLW 601 "Net [$net getName] renamed, an instance has its name"
+        $net rename [$net getName]_net
+    }
+}
+
 report_clock_latency -clock clk

@@ -32,17 +32,14 @@ module im_cube_bank (
   // ==========================================================================
 
   // Every SRAM input launches from a falling edge, which gives the macro
-  // about half a cycle of hold margin without delay cells.
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      men_falling <= 1'b0;
-      wen_falling <= 1'b0;
-      ren_falling <= 1'b0;
-    end else begin
-      men_falling <= request_men;
-      wen_falling <= request_wen;
-      ren_falling <= request_ren;
-    end
+  // about half a cycle of hold margin without delay cells. The controls take
+  // no reset of their own: they copy the request registers, which reset, on
+  // every falling edge, and a reset released half a cycle before that edge
+  // could not cross the die in time.
+  always_ff @(negedge clk) begin
+    men_falling <= request_men;
+    wen_falling <= request_wen;
+    ren_falling <= request_ren;
   end
 
   always_ff @(negedge clk) begin
