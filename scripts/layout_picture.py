@@ -2,7 +2,7 @@
 # layout_picture.py  PNG of a placed DEF or a GDS
 # =============================================================================
 # Run as: klayout -zz -r scripts/layout_picture.py -rd input=FILE -rd output=PNG
-#         [-rd lefs="a.lef b.lef"] [-rd width=1200]
+#         [-rd lefs="a.lef b.lef"] [-rd width=1200] [-rd lyp=layers.lyp]
 
 import pya
 
@@ -19,6 +19,8 @@ if source.endswith(".def"):
 
 view = pya.LayoutView()
 view.load_layout(source, layout_options, True)
+if globals().get("lyp"):
+    view.load_layer_props(lyp)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")

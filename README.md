@@ -8,7 +8,7 @@ a 32-entry insertion sorter, and rescales the samples of rows raised by
 interference before passing the cells to detection in Doppler-row order. It
 is hardened flat on IHP SG13G2 at 100 MHz.
 
-![Placed design: SRAM columns at west and east, bank channels between them, logic in the centre](doc/layout_placed.png)
+![Routed layout: SRAM columns (yellow) at west and east, bank channels between them, logic in the centre](doc/layout.png)
 
 **Status: not signed off.** The design has been taken through placement, and a
 first pass to GDS is under way. The open items are listed in
