@@ -21,7 +21,7 @@ set bank_inverter_master sg13g2_inv_8
 
 # Distances in um, pad stage in ns
 set trunk_pitch          1000
-set subtree_pitch        250
+set subtree_pitch        150
 set pad_stage            0.10
 set pad_passes           3
 

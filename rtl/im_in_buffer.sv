@@ -11,7 +11,8 @@ module im_in_buffer (
   input  logic [127:0] in_data,
   output logic         cell_available,
   input  logic         cell_pop,
-  output logic [127:0] write_data
+  output logic [127:0] write_data_west,
+  output logic [127:0] write_data_east
 );
 
   localparam int DEPTH = 4;
@@ -118,8 +119,17 @@ module im_in_buffer (
     end
   end
 
+  // One copy for each SRAM column, because the banks take the data on the
+  // falling edge and half a cycle is too short to cross the whole core. The
+  // keep attribute stops synthesis from merging the copies.
+  (* keep *)
   always_ff @(posedge pop_clk) begin
-    write_data <= head_data;
+    write_data_west <= head_data;
+  end
+
+  (* keep *)
+  always_ff @(posedge pop_clk) begin
+    write_data_east <= head_data;
   end
 
 endmodule

@@ -70,7 +70,8 @@ module minnow_im #(
 
   logic         cell_available;
   logic         cell_pop;
-  logic [127:0] write_data;
+  logic [127:0] write_data_west;
+  logic [127:0] write_data_east;
 
   im_in_buffer u_in_buffer (
     .clk            (clk),
@@ -81,7 +82,8 @@ module minnow_im #(
     .in_data        (in_data),
     .cell_available (cell_available),
     .cell_pop       (cell_pop),
-    .write_data     (write_data)
+    .write_data_west (write_data_west),
+    .write_data_east (write_data_east)
   );
 
   // ==========================================================================
@@ -166,7 +168,7 @@ module minnow_im #(
       .request_wen  (bank_wen[b]),
       .request_ren  (bank_ren[b]),
       .request_addr (bank_addr[b]),
-      .write_data   (write_data),
+      .write_data   (b < 2 ? write_data_west : write_data_east),
       .read_data    (bank_read_data[b])
     );
   end
