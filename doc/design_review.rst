@@ -33,19 +33,19 @@ run that covers it.
 |       | were lost, or E waited for a floor that      |          | number of cycles after the row's last    | and across a segment     |
 |       | never came.                                  |          | insertion.                               | boundary)                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
-| R3    | S works on segment n+1 for about 70 cycles   | medium   | S copies the configuration at its        | +test=config (writes in  |
+| R3    | S works on segment n+1 for about 70 cycles   | medium   | S copies the configuration at its        | +test=commit (writes in  |
 |       | while E finishes segment n. Any single       |          | segment start and passes the raise bit,  | every cycle around a     |
 |       | switch point let rows of one segment be      |          | REF_FLOOR and TARGET_MARGIN with each    | segment boundary)        |
 |       | raised with one reference floor and rescaled |          | floor. E counts both figures and closes  |                          |
 |       | with another.                                |          | them at its own segment end.             |                          |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
-| R4    | rst_n alone after boot left the clk copy at  | high     | Held data sit in holding registers       | +test=reset_clk,         |
-|       | its defaults. presetn alone left old values  |          | without reset, loaded only at transfer   | +test=reset_apb,         |
-|       | in use while the registers read defaults.    |          | start. After rst_n clk requests the set  | +test=reset_both         |
+| R4    | rst_n alone after boot left the clk copy at  | high     | Held data sit in holding registers       | +test=clk_reset,         |
+|       | its defaults. presetn alone left old values  |          | without reset, loaded only at transfer   | +test=apb_reset,         |
+|       | in use while the registers read defaults.    |          | start. After rst_n clk requests the set  | +test=reset_sweep        |
 |       | presetn inside a capture window changed the  |          | again and S waits for it. After presetn  |                          |
 |       | source bits under the receiver.              |          | the reset values are sent.               |                          |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
-| R5    | rst_n pulsed while the Doppler FFT was at    | medium   | rst_n is common to the Doppler FFT,      | +test=reset_clk with a   |
+| R5    | rst_n pulsed while the Doppler FFT was at    | medium   | rst_n is common to the Doppler FFT,      | +test=clk_reset with a   |
 |       | cell 1,500 of a segment shifted every later  |          | detection and the block, so all three    | source that restarts at  |
 |       | segment by 1,500 cells, and no port could    |          | restart on a segment boundary. The       | a segment, rule in the   |
 |       | restore the framing.                         |          | partial segment is lost.                 | integration notes        |
@@ -65,9 +65,9 @@ run that covers it.
 |       | 43,000.                                      |          |                                          |                          |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
 | R8    | The gain never exceeds 1.0, so the           | low      | The saturation is kept, with an          | the assertion in every   |
-|       | saturation of the rescale can never act.     |          | assertion that it never acts and a       | bench run,               |
-|       |                                              |          | coverage exclusion that gives this       | +test=extremes           |
-|       |                                              |          | reason.                                  |                          |
+|       | saturation of the rescale can never act.     |          | assertion that it never acts.            | bench run,               |
+|       |                                              |          |                                          | +test=extremes           |
+|       |                                              |          |                                          |                          |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
 | R9    | One orientation bit for all streams made S   | low      | Each stream takes its orientation from   | +test=workload,          |
 |       | read range bin 0 across all Doppler bins,    |          | the parity of its own segment counter.   | +test=random (three or   |
@@ -78,7 +78,7 @@ run that covers it.
 |       | would exceed 2.7 ns after the kit update     |          | 2.5 ns x 1.08 = 2.70 ns.                 | ECO database             |
 |       | adds 8 % to the wire capacitance.            |          |                                          |                          |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
-| 11    | The four settings crossed to clk separately, | high     | The COMMIT register transfers the four   | +test=config             |
+| 11    | The four settings crossed to clk separately, | high     | The COMMIT register transfers the four   | +test=commit             |
 |       | so a segment could start with a half-updated |          | settings as one set.                     |                          |
 |       | configuration.                               |          |                                          |                          |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
