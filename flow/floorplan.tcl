@@ -59,6 +59,13 @@ set aspect       $::env(CORE_ASPECT_RATIO_TARGET)
 set core_area    [expr {($cell_area + $macro_area) / $utilization}]
 set core_height  [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
 set core_width   [expr {$site_width * round($core_area / $core_height / $site_width)}]
+
+# From RTL freeze on the outline is fixed, and the starting utilization is
+# what the netlist then gives in it.
+if {[info exists ::env(FROZEN_CORE)] && $::env(FROZEN_CORE) ne ""} {
+    lassign $::env(FROZEN_CORE) core_width core_height
+    set utilization [format %.4f [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 set channel      [expr {($core_height - 4 * $macro_height) / 2}]
 
 if {$channel < 230.0 || $channel > 310.0} {
