@@ -7,6 +7,7 @@ FLOW_THREADS ?= 8
 SORT_ENTRIES ?= 32
 PYTHON       ?= python3
 SIGNOFF      ?= signoff
+SIGNOFF_ARGS ?=
 
 export BUILD FLOW_THREADS
 
@@ -64,7 +65,7 @@ test: ci
 # is known; the target fails if any of them fails.
 signoff: finish
 	status=0; \
-	$(SIGNOFF) run signoff/minnow_im.toml || status=1; \
+	$(SIGNOFF) run signoff/minnow_im.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-final || status=1; \
 	exit $$status
 
@@ -73,7 +74,7 @@ check-final:
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) xprop-sim || status=1; \
 	$(MAKE) clock-report || status=1; \
-	RESULTS_DIR=$(FLOW_RESULTS) FLOW_CONFIG=flow/config.mk openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) check-floorplan || status=1; \
 	exit $$status
 
 clean:

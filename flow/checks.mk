@@ -23,3 +23,9 @@ clock-report:
 	ODB=$(SCAN_DB) SRAM_LIB_DIR=$(BUILD)/flow/kit \
 	    SPEF_SLOW=$(FINAL_SPEF) SPEF_TYP=$(FINAL_SPEF) SPEF_FAST=$(FINAL_SPEF) \
 	    openroad -exit -no_splash -threads 4 scripts/clock_report.tcl
+
+# Floorplan, pins, macros and chains of the placed design
+.PHONY: check-floorplan
+check-floorplan:
+	RESULTS_DIR=$(BUILD)/flow/results/ihp-sg13g2/minnow_im/base FLOW_CONFIG=flow/config.mk \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl

@@ -56,6 +56,8 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/pin_place.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
 
+# Core outline frozen at RTL freeze (run r04): 52% starting utilization at 1.5:1
+export FROZEN_CORE             = 2805.12 1867.32
 export CORE_UTILIZATION_TARGET = 0.52
 export CORE_ASPECT_RATIO_TARGET = 1.5
 export MACRO_KEEPOUT = 10

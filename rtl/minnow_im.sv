@@ -159,6 +159,11 @@ module minnow_im #(
 
   // Channels 0 and 1 sit in the low SRAM of each bank, 2 and 3 in the high one
   for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic [127:0] column_write_data;
+
+    // Banks 0 and 1 stand in the west column, 2 and 3 in the east one
+    assign column_write_data = b < 2 ? write_data_west : write_data_east;
+
     im_cube_bank u_bank (
       .clk          (clk),
       .rst_n        (clk_reset_n),
@@ -168,7 +173,7 @@ module minnow_im #(
       .request_wen  (bank_wen[b]),
       .request_ren  (bank_ren[b]),
       .request_addr (bank_addr[b]),
-      .write_data   (b < 2 ? write_data_west : write_data_east),
+      .write_data   (column_write_data),
       .read_data    (bank_read_data[b])
     );
   end

@@ -95,3 +95,25 @@ reason = "request, acknowledge and re-request bits of the two four-phase handsha
 scheme = "qualified"
 from   = ["u_cdc_handshake.config_holding", "u_cdc_handshake.counts_holding"]
 reason = "holding registers loaded only at the start of a transfer and read only after the request has passed its synchroniser"
+
+# -----------------------------------------------------------------------------
+# Faults for the project's own checks
+# -----------------------------------------------------------------------------
+[[fault]]
+patch   = "tests/faults/input_count_reset.patch"
+command = "make xprop-sim"
+says    = "xprop_sim: FAIL"
+
+[[fault]]
+name    = "chain_list_length"
+build   = "python3 tests/faults/move_chain_entry.py build/flow/results/ihp-sg13g2/minnow_im/base/scan_chains.txt"
+command = "make scan-sim"
+says    = "scan_shift_sim: FAIL"
+needs   = ["build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb", "build/flow/results/ihp-sg13g2/minnow_im/base/scan_chains.txt"]
+
+[[fault]]
+name    = "input_pin_east"
+build   = "openroad -no_init -no_splash -exit tests/faults/move_input_pin.tcl"
+command = "make check-floorplan"
+says    = "check_floorplan: 1 failures"
+needs   = ["build/flow/results/ihp-sg13g2/minnow_im/base/3_place.odb", "build/flow/results/ihp-sg13g2/minnow_im/base/2_floorplan.odb"]

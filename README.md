@@ -10,9 +10,11 @@ is hardened flat on IHP SG13G2 at 100 MHz.
 
 ![Routed layout: SRAM columns (yellow) at west and east, bank channels between them, logic in the centre](doc/layout.png)
 
-**Status: not signed off.** The design has been taken through placement, and a
-first pass to GDS is under way. The open items are listed in
-`signoff/pending` and below.
+**Status: not signed off.** The RTL is frozen (commit of run r04), with the
+core outline 2,805.12 x 1,867.32 um (die 2,825.28 x 1,890.00 um) that 52%
+starting utilization at 1.5:1 gives for the frozen netlist. After the freeze
+an RTL change needs a reason from a report, a review or a failing test. The
+open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
