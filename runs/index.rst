@@ -18,6 +18,7 @@ Run Commit   Stage        WNS (ns)   TNS (ns)  Hold (ns) Overfl. DRC   Area (um2
 r01 03b4fb4  placement    -5.06 flow -2,132    n/a       -       -     689,964    r01_first_placement.rst
 r02 a4bd5fc  clock tree   +0.089     0         +0.050    -       -     688,705    r02_sort32_stock_tree.rst
 r03 7b9ec01  GDS          -0.24      -0.61     see r04   0       0     652,446    r03_first_route.rst
+r04 f43409b  GDS          +0.15      0.00      met       0       0     740,397    r04_frozen_rtl.rst
 === ======== ============ ========== ========= ========= ======= ===== ========== ===========================================
 
 For r01 the slack is the flow SDC's, before the scan-enable paths were taken
