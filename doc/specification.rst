@@ -280,6 +280,14 @@ t + 3       128-bit capture register takes A_DOUT
 t + 4       stream's bank select register, head skid or statistics input
 =========== ===================================================================
 
+The write data reach the banks from one of two copies of the input FIFO's
+output register, one for each SRAM column, so that the half-cycle path from
+that register to the falling-edge registers stays within a column. The
+falling-edge men, wen and ren registers take no reset of their own. They copy
+the request registers, which do reset, on every falling edge, and a reset
+released half a cycle before that edge could not reach all four channels in
+time.
+
 An E read decided in cycle t reaches the SRAM at edge t + 2. The W write of the
 same address is decided in cycle t + 1 at the earliest and reaches the SRAM at
 edge t + 3, so E always gets the old cell.
