@@ -71,8 +71,7 @@ export MAX_ROUTING_LAYER = Metal5
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.50
-export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
-export PRE_RESIZE_TCL         = $(PROJECT_DIR)/flow/bank_regions.tcl
+export PRE_RESIZE_TCL         = $(PROJECT_DIR)/flow/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/supply_connect.tcl
 export SCAN_CHAINS            = 8
 

@@ -8,6 +8,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# The tree hook moves each clock gate among its flops, which can leave a long
+# enable net behind, so slew and capacitance are repaired before timing.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
