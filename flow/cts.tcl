@@ -2,8 +2,9 @@
 # cts.tcl  Clock trunk, channel taps and balanced clk tree
 # ==============================================================================
 
-global cts_dbu trunk_pitch trunk_nets channel_box tap_point keepouts gate_spots held_buffers \
-    leaf_branches sram_master tap_master gate_buffer_master pad_master pad_stage pad_passes pad_count
+global cts_dbu trunk_pitch trunk_nets channel_box tap_point mouth_x keepouts gate_spots held_buffers \
+    leaf_branches sram_master trunk_master tap_master gate_buffer_master pad_master pad_stage pad_passes \
+    pad_count
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -191,7 +192,10 @@ dict for {channel pins} $channels {
 }
 
 proc region_of {inst} {
-    lassign [centre_of $inst] x y
+    return [region_at {*}[centre_of $inst]]
+}
+
+proc region_at {x y} {
     dict for {channel box} $::channel_box {
         lassign $box x0 y0 x1 y1
         if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
@@ -247,6 +251,10 @@ foreach side {west east} {
 # flip-flops in more than one region is split into one part a region, each
 # with a buffer amid its flip-flops, because a single subtree would run
 # over the SRAMs with long, slow wires.
+#
+# Each part is fed by its own run of strong buffers. A single buffer that
+# drove every part as one star net was routed with over twice the wire
+# capacitance that placement estimated, and set the latest branch.
 
 # Buffers a gate and returns the nets that get subtrees
 proc buffer_gate {inst} {
@@ -254,33 +262,76 @@ proc buffer_gate {inst} {
     set gclk  [$inst findITerm GCLK]
     set gated [$gclk getNet]
     lassign [centre_of $inst] x y
-    set local [odb::dbNet_create $block [$gated getName]_local]
-    $local setSigType CLOCK
-    $gclk disconnect
-    $gclk connect $local
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::gate_buffer_master] \
-        [$gated getName]_buffer]
-    [input_iterm $buffer] connect $local
-    [output_iterm $buffer] connect $gated
-    $buffer setLocation [expr {$x + [um 6]}] $y
-    $buffer setPlacementStatus FIRM
-    lappend ::held_buffers $buffer
 
     set parts [dict create]
     foreach load [loads_of $gated] {
         dict lappend parts [region_of [$load getInst]] $load
     }
+    set master [expr {[dict size $parts] < 2 ? $::gate_buffer_master : $::trunk_master}]
+
+    set local [odb::dbNet_create $block [$gated getName]_local]
+    $local setSigType CLOCK
+    $gclk disconnect
+    $gclk connect $local
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] [$gated getName]_buffer]
+    [input_iterm $buffer] connect $local
+    [output_iterm $buffer] connect $gated
+    $buffer setLocation [expr {$x + [um 6]}] $y
+    $buffer setPlacementStatus FIRM
+    lappend ::held_buffers $buffer
     if {[dict size $parts] < 2} {
         return [list $gated]
     }
+
+    # Runs that share a corner share its buffer
+    set reached [dict create]
     set nets {}
     dict for {region loads} $parts {
-        lassign [middle_of $loads] x y
-        set net [add_buffer [$gated getName]_$region $::tap_master $x $y $gated]
+        set point [middle_of $loads]
+        set from [list $x $y]
+        set net  $gated
+        set leg  0
+        foreach corner [concat [corners_towards $region $from $point] [list $point]] {
+            incr leg
+            if {[dict exists $reached $corner]} {
+                set net [dict get $reached $corner]
+            } else {
+                set net [add_run [$gated getName]_${region}_$leg $::trunk_master $from $corner $net]
+                dict set reached $corner $net
+            }
+            set from $corner
+        }
         move_loads $loads $net
         lappend nets $net
     }
     return $nets
+}
+
+# A run into a channel from outside its band turns twice at the column mouth,
+# so that none of its buffers lands on an SRAM. A run that leaves a channel
+# for the centre turns once. Corners within 30 um of the start are dropped.
+proc corners_towards {region from to} {
+    lassign $from x y
+    set corners {}
+    if {$region ne "centre"} {
+        lassign [dict get $::channel_box $region] x0 y0 x1 y1
+        if {$y < $y0 || $y > $y1} {
+            set mouth [dict get $::mouth_x [string range $region 0 3]]
+            lappend corners [list $mouth $y] [list $mouth [lindex $to 1]]
+        }
+    } else {
+        set start [region_at $x $y]
+        if {$start ne "centre"} {
+            lappend corners [list [dict get $::mouth_x [string range $start 0 3]] $y]
+        }
+    }
+    if {[llength $corners] > 0} {
+        lassign [lindex $corners 0] cx cy
+        if {abs($cx - $x) + abs($cy - $y) < [um 30]} {
+            set corners [lrange $corners 1 end]
+        }
+    }
+    return $corners
 }
 
 # Middle of the bounding box of some pins, moved off any SRAM keep-out
@@ -413,8 +464,8 @@ foreach iterm $bank_inverters {
 # ------------------------------------------------------------------------------
 # Taps
 # ------------------------------------------------------------------------------
-# Each region has one tap for flip-flops and one for clock gates, so that
-# every gated branch starts from the same trunk point as the free ones.
+# Each region has one tap for flip-flops and one or more for clock gates, all
+# at one trunk point, so that every gated branch starts where the free ones do.
 set tap_loads [dict create]
 foreach iterm $registers {
     dict lappend tap_loads "[region_of [$iterm getInst]] registers" $iterm
@@ -427,12 +478,29 @@ set tap_nets {}
 dict for {tap loads} $tap_loads {
     lassign $tap region kind
     lassign [dict get $tap_point $region] x y
-    set offset [expr {$kind eq "registers" ? [um 4] : [um -4]}]
-    set net [add_buffer clk_tap_${region}_$kind $tap_master $x [expr {$y + $offset}] [dict get $tap_root $region]]
-    move_loads $loads $net
-    lappend tap_nets $net
     if {$kind eq "registers"} {
+        set net [add_buffer clk_tap_${region}_registers $tap_master $x [expr {$y + [um 4]}] \
+            [dict get $tap_root $region]]
+        move_loads $loads $net
+        lappend tap_nets $net
         lappend leaf_branches $net
+        continue
+    }
+
+    # Gates are driven straight from the tap in sectors of at most 8, the
+    # fanout limit, because a tree builder subtree puts two or three buffer
+    # stages in front of every gate and so sets the latest branch.
+    set sorted [lsort -real -index 0 [lmap iterm $loads {
+        lassign [centre_of [$iterm getInst]] gate_x gate_y
+        list [expr {atan2($gate_y - $y, $gate_x - $x)}] $iterm
+    }]]
+    set sectors [expr {int(ceil([llength $sorted] / 8.0))}]
+    for {set k 0} {$k < $sectors} {incr k} {
+        set first [expr {$k * [llength $sorted] / $sectors}]
+        set last  [expr {($k + 1) * [llength $sorted] / $sectors - 1}]
+        set net [add_buffer clk_tap_${region}_gates$k $trunk_master [expr {$x + [um 8] * $k}] \
+            [expr {$y - [um 4]}] [dict get $tap_root $region]]
+        move_loads [lmap entry [lrange $sorted $first $last] {lindex $entry 1}] $net
     }
 }
 
