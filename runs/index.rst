@@ -19,9 +19,12 @@ r01 03b4fb4  placement    -5.06 flow -2,132    n/a       -       -     689,964  
 r02 a4bd5fc  clock tree   +0.089     0         +0.050    -       -     688,705    r02_sort32_stock_tree.rst
 r03 7b9ec01  GDS          -0.24      -0.61     see r04   0       0     652,446    r03_first_route.rst
 r04 f43409b  GDS          +0.15      0.00      met       0       0     740,397    r04_frozen_rtl.rst
+r05 f63bea3  sign-off     -0.534     -0.75     +0.029    0       0     745,804    r05_clean_signoff.rst
 === ======== ============ ========== ========= ========= ======= ===== ========== ===========================================
 
 For r01 the slack is the flow SDC's, before the scan-enable paths were taken
 out of it; with the corrected constraints the same placement had no setup
 violation. r02's figures are those printed by the repair after the stock clock
-tree, at placement parasitics.
+tree, at placement parasitics. r05 is the first run of ``make signoff`` from a
+clean checkout; its slack and hold are the sign-off command's, with extracted
+parasitics at every corner.
