@@ -80,6 +80,11 @@ export SCAN_CHAINS            = 8
 # ------------------------------------------------------------------------------
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+# Long nets extract at 1.7 to 2.6 times the capacitance that the placement and
+# global-route estimates give them (r04, r06), so repair_design keeps 40% of
+# the slew and capacitance limits in hand.
+export CAP_MARGIN             = 40
+export SLEW_MARGIN            = 40
 export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1

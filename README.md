@@ -10,28 +10,55 @@ is hardened flat on IHP SG13G2 at 100 MHz.
 
 ![Routed layout: SRAM columns (yellow) at west and east, bank channels between them, logic in the centre](doc/layout.png)
 
-**Status: not signed off.** The RTL is frozen (commit of run r04), with the
-core outline 2,805.12 x 1,867.32 um (die 2,825.28 x 1,890.00 um) that 52%
-starting utilization at 1.5:1 gives for the frozen netlist. After the freeze
-an RTL change needs a reason from a report, a review or a failing test. The
-open items are listed in `signoff/pending` and below.
+**Status: not signed off.** The last full sign-off run from a clean checkout
+(r05) passed 27 checks, DRC and LVS among them, and failed three: slack,
+electrical and parasitics. The RTL is frozen, with the core outline 2,805.12 x
+1,867.32 um (die 2,825.28 x 1,890.00 um) that 52% starting utilization at
+1.5:1 gives for the frozen netlist; after the freeze an RTL change needs a
+reason from a report, a review or a failing test. Every open item stands in
+`signoff/pending` with its figure, and in the table below.
 
 ## Targets and results
 
-Each figure names the run that gave it (records in `runs/`).
+Each figure names the run that gave it (records in `runs/`; r05 is
+`make signoff` from a clean checkout of commit f63bea3).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 100 MHz (clk), 40 MHz (pclk) | placed, ideal clocks, slow corner: WNS 0.00 ns | r02, r03 |
-| Segment throughput | at most 4,500 cycles | 4,172 cycles (bench workload) | bench, commit c1ad601 |
-| Placed cells | about 31,000 | 30,839 synthesized, 36,819 placed | r03 |
-| Starting utilization, aspect | 52%, 1.5:1 | 52.00%, 1.499 (core 2,799.84 x 1,867.32 um) | r03 |
-| clk insertion, skew (slow) | at most 2.7 ns, 0.6 ns | stock tree: 3.94 ns, 2.89 ns (missed) | r02 |
-| Setup and hold, every mode and corner | no violation | not yet measured after routing | |
-| Static IR drop | at most 2% on VDD and VSS | 0.10% estimated on the placed design | pdn estimate, r03 |
-| Port budgets | in 4.0 ns, out 5.0 ns, APB 11 ns | constrained; early sign-off passes | r03 |
-| DRC, LVS, antennas | clean | not yet run | |
-| Kit update ECO | every target on the updated kit | not started | |
+| Setup, slow corner, func and shift | no violation | func -0.534 ns at 2 endpoints (open), shift +8.650 ns | r05 |
+| Hold, every corner and mode | no violation | +0.029 ns (fast) | r05 |
+| Setup uncertainty, hold uncertainty | 0.3 ns, 0.05 ns | in the SDC; sdc check passes | r05 |
+| Port budgets | in 4.0 ns, out 5.0 ns, APB 11 ns | constrained; sdc and constrained pass, port skew 0.289 ns | r05 |
+| clk insertion at slow | at most 2.7 ns (aim 2.5 ns) | 2.710 ns (open); 2.224 ns with the later tree | r05, r06 |
+| clk skew at slow | at most 0.6 ns | 0.612 ns (open); 0.501 ns with the later tree | r05, r06 |
+| Starting utilization, aspect | 52%, 1.5:1 | 52.0%, 1.502 (frozen outline) | r04, r05 |
+| Static IR drop, VDD and VSS | at most 2% | 1.09 mV (0.091%) at 72.9 mW | r05 |
+| Segment throughput | at most 4,500 cycles | 4,172 cycles (bench workload) | r05 |
+| Placed cells | about 31,000 | 30,693 logic cells synthesized, 40,967 placed | r05 |
+| Slew, capacitance, fanout | Liberty and kit limits | 95 slew, 73 capacitance and 5 fanout misses (open) | r05 |
+| DRC (with the extra rules), LVS, antennas | clean | clean | r05 |
+| Scan chains | eight, chain 0 pclk, 1 to 7 within 5% | 150 and 846 to 847 flops; shift simulation passes | r05 |
+| After the kit update (ECO) | every target above, no banned cell | not started (7,037 sg13g2_buf_1 and sg13g2_inv_1 to replace) | r04 |
+
+The locked limits give 62,000 as the planned cell count, twice the
+requirements' 31,000; the size check passes against it, and the count is
+compared with 31,000 here.
+
+## Known weaknesses
+
+- Three control mutants survive in every draw: `stats_valid` stuck at 1 in
+  the cube control, `segment_delayed` without its reset in the row
+  statistics, and the count capture's `~counts_ack` stuck at 1. Each was
+  worked through and changes no output: the first inserts stale values that
+  the next row's first insertion clears before any floor is read, the second
+  only copies the configuration again before the real segment start, and the
+  third captures the same held word again. No test can catch them; the bars
+  allow for them.
+- The clock tree of commit bdb281a (2.224 ns, 0.501 ns) was measured on a
+  routing made from an earlier placement. The run that takes it together with
+  the later scan-stitch and repair changes is r06.
+- Figures at the fast and slow corners rest on the kit's SRAM Liberty views,
+  which are compiler views, not characterization of this layout.
 
 ## Use
 
@@ -46,6 +73,8 @@ project's sign-off.
 | `make bench` | The testbench alone through `signoff` |
 | `make vectors` | Regenerates `tests/cases` from the reference model |
 | `make place`, `make cts`, `make route`, `make finish` | The flow up to each stage, in `build/flow` |
+| `make signoff` | The flow to GDS, `signoff run` on every check in both modes, then the own checks (scan shift simulation, four-state simulation, clock report, floorplan check) |
+| `make views` | Hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC files |
 
 `build/` is a scratch folder and may be a link to a cache folder.
 
@@ -59,7 +88,7 @@ project's sign-off.
 | `tests/cases/` | Vectors written by `model/gen_cases.py` |
 | `constraints/` | SDC by mode (func, shift) and the flow SDC |
 | `flow/` | ORFS configuration and the floorplan, grid, scan and clock hooks |
-| `scripts/` | Floorplan check and layout picture |
+| `scripts/` | Floorplan check, scan shift and four-state simulations, clock report, layout picture |
 | `signoff/` | Sign-off configuration, locked limits and pending list |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Run table and run records |
