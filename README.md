@@ -10,35 +10,38 @@ is hardened flat on IHP SG13G2 at 100 MHz.
 
 ![Routed layout: SRAM columns (yellow) at west and east, bank channels between them, logic in the centre](doc/layout.png)
 
-**Status: not signed off.** The last full sign-off run from a clean checkout
-(r05) passed 27 checks, DRC and LVS among them, and failed three: slack,
-electrical and parasitics. The RTL is frozen, with the core outline 2,805.12 x
-1,867.32 um (die 2,825.28 x 1,890.00 um) that 52% starting utilization at
-1.5:1 gives for the frozen netlist; after the freeze an RTL change needs a
-reason from a report, a review or a failing test. Every open item stands in
-`signoff/pending` with its figure, and in the table below.
+**Status: not signed off.** The latest sign-off run (r06, from a clean
+checkout of commit bdb281a) passed 28 checks, setup and hold at every corner
+and mode among them, and failed electrical (slew, capacitance and fanout
+limits) and record; DRC of that layout was still running when this was
+written, and the previous full run (r05) passed DRC with the extra rules and
+LVS. The RTL is frozen, with the core outline 2,805.12 x 1,867.32 um (die
+2,825.28 x 1,890.00 um) that 52% starting utilization at 1.5:1 gives for the
+frozen netlist; after the freeze an RTL change needs a reason from a report, a
+review or a failing test. Every open item stands in `signoff/pending` with its
+figure, and in the table below.
 
 ## Targets and results
 
-Each figure names the run that gave it (records in `runs/`; r05 is
-`make signoff` from a clean checkout of commit f63bea3).
+Each figure names the run that gave it (records in `runs/`; r05 and r06 are
+runs from clean checkouts).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, func and shift | no violation | func -0.534 ns at 2 endpoints (open), shift +8.650 ns | r05 |
-| Hold, every corner and mode | no violation | +0.029 ns (fast) | r05 |
-| Setup uncertainty, hold uncertainty | 0.3 ns, 0.05 ns | in the SDC; sdc check passes | r05 |
-| Port budgets | in 4.0 ns, out 5.0 ns, APB 11 ns | constrained; sdc and constrained pass, port skew 0.289 ns | r05 |
-| clk insertion at slow | at most 2.7 ns (aim 2.5 ns) | 2.710 ns (open); 2.224 ns with the later tree | r05, r06 |
-| clk skew at slow | at most 0.6 ns | 0.612 ns (open); 0.501 ns with the later tree | r05, r06 |
-| Starting utilization, aspect | 52%, 1.5:1 | 52.0%, 1.502 (frozen outline) | r04, r05 |
-| Static IR drop, VDD and VSS | at most 2% | 1.09 mV (0.091%) at 72.9 mW | r05 |
-| Segment throughput | at most 4,500 cycles | 4,172 cycles (bench workload) | r05 |
-| Placed cells | about 31,000 | 30,693 logic cells synthesized, 40,967 placed | r05 |
-| Slew, capacitance, fanout | Liberty and kit limits | 95 slew, 73 capacitance and 5 fanout misses (open) | r05 |
-| DRC (with the extra rules), LVS, antennas | clean | clean | r05 |
-| Scan chains | eight, chain 0 pclk, 1 to 7 within 5% | 150 and 846 to 847 flops; shift simulation passes | r05 |
-| After the kit update (ECO) | every target above, no banned cell | not started (7,037 sg13g2_buf_1 and sg13g2_inv_1 to replace) | r04 |
+| Setup, slow corner | no violation | func +0.198 ns, shift +8.648 ns | r06 |
+| Hold, every corner and mode | no violation | +0.011 ns (worst) | r06 |
+| Setup and hold uncertainty | 0.3 ns, 0.05 ns | in the SDC; sdc check passes | r06 |
+| Port budgets | in 4.0 ns, out 5.0 ns, APB 11 ns | sdc and constrained pass; port skew 0.158 ns | r06 |
+| clk insertion at slow | at most 2.7 ns (aim 2.5 ns) | 2.275 ns | r06 |
+| clk skew at slow | at most 0.6 ns | 0.469 ns | r06 |
+| Starting utilization, aspect | 52%, 1.5:1 | 52.0%, 1.502 (frozen outline) | r04 |
+| Static IR drop, VDD and VSS | at most 2% | 1.32 mV (0.110%) at 71.2 mW | r06 |
+| Segment throughput | at most 4,500 cycles | 4,172 cycles (bench workload) | r06 |
+| Placed cells | about 31,000 | 30,693 logic cells synthesized, 39,674 placed | r06 |
+| Slew, capacitance, fanout | Liberty and kit limits | 67 slew, 64 capacitance, 5 fanout misses (open) | r06 |
+| DRC (with the extra rules), LVS, antennas | clean | DRC and LVS clean in r05; LVS and antennas clean in r06 | r05, r06 |
+| Scan chains | eight, chain 0 pclk, 1 to 7 within 5% | 150 and 846 to 847 flops; shift simulation passes | r06 |
+| After the kit update (ECO) | every target above, no banned cell | not started (7,037 sg13g2_buf_1 and sg13g2_inv_1 in r04) | r04 |
 
 The locked limits give 62,000 as the planned cell count, twice the
 requirements' 31,000; the size check passes against it, and the count is
@@ -54,9 +57,8 @@ compared with 31,000 here.
   only copies the configuration again before the real segment start, and the
   third captures the same held word again. No test can catch them; the bars
   allow for them.
-- The clock tree of commit bdb281a (2.224 ns, 0.501 ns) was measured on a
-  routing made from an earlier placement. The run that takes it together with
-  the later scan-stitch and repair changes is r06.
+- Commit b5147d3 (repair margins against the electrical misses) has been run
+  through the flow but not through the whole sign-off command.
 - Figures at the fast and slow corners rest on the kit's SRAM Liberty views,
   which are compiler views, not characterization of this layout.
 
