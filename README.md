@@ -47,6 +47,23 @@ The locked limits give 62,000 as the planned cell count, twice the
 requirements' 31,000; the size check passes against it, and the count is
 compared with 31,000 here.
 
+## Own checks
+
+The sign-off command is the project's sign-off. These project scripts cover
+what it does not measure, and `make signoff` runs them after it. Each was seen
+to fail on a planted fault (`[[fault]]` entries in `signoff/minnow_im.toml`).
+
+| Check | Script | Last result |
+|---|---|---|
+| Scan shift through every chain of the routed netlist | `scripts/scan_shift_sim.sh` | pass (r06) |
+| Four-state reset simulation in Icarus, no unknown control output | `scripts/xprop_sim.sh` | pass (r06) |
+| clk insertion and skew at each corner, every sink at its active edge | `scripts/clock_report.tcl` | pass (r06) |
+| Starting utilization, aspect, keep-outs, pin sides, macro orientation, chains, layers | `scripts/check_floorplan.tcl` | pass (r06) |
+
+The SDC sets no slew limit on clock paths, so no clock-path slew check of the
+project's own is needed; the sign-off command's clock-pin slew at typical was
+65 ps in r06.
+
 ## Known weaknesses
 
 - Three control mutants survive in every draw: `stats_valid` stuck at 1 in
