@@ -21,6 +21,7 @@ r03 7b9ec01  GDS          -0.24      -0.61     see r04   0       0     652,446  
 r04 f43409b  GDS          +0.15      0.00      met       0       0     740,397    r04_frozen_rtl.rst
 r05 f63bea3  sign-off     -0.534     -0.75     +0.029    0       0     745,804    r05_clean_signoff.rst
 r06 bdb281a  sign-off     +0.198     0.00      +0.011    0       0     735,503    r06_tree_and_stitch.rst
+r07 b5147d3  sign-off     +0.911     0.00      +0.024    0       0     739,181    r07_repair_margins.rst
 === ======== ============ ========== ========= ========= ======= ===== ========== ===========================================
 
 For r01 the slack is the flow SDC's, before the scan-enable paths were taken

@@ -10,36 +10,36 @@ is hardened flat on IHP SG13G2 at 100 MHz.
 
 ![Routed layout: SRAM columns (yellow) at west and east, bank channels between them, logic in the centre](doc/layout.png)
 
-**Status: not signed off.** The latest sign-off run (r06, from a clean
-checkout of commit bdb281a) passed 28 checks, setup and hold at every corner
-and mode among them, and failed electrical (slew, capacitance and fanout
-limits) and record; DRC of that layout was still running when this was
-written, and the previous full run (r05) passed DRC with the extra rules and
-LVS. The RTL is frozen, with the core outline 2,805.12 x 1,867.32 um (die
-2,825.28 x 1,890.00 um) that 52% starting utilization at 1.5:1 gives for the
-frozen netlist; after the freeze an RTL change needs a reason from a report, a
-review or a failing test. Every open item stands in `signoff/pending` with its
-figure, and in the table below.
+**Status: not signed off.** The latest run (r07, from a clean checkout of
+commit b5147d3) meets setup and hold at every corner and mode and the clock
+targets, and fails electrical (one capacitance, five fanout and six scan-input
+buffer misses) and parasitics (one net). Its function, logic and deck checks
+were last run on r06 (same RTL: all passed, DRC not finished) and r05 (all
+passed, DRC with the extra rules clean). The RTL is frozen, with the core
+outline 2,805.12 x 1,867.32 um (die 2,825.28 x 1,890.00 um) that 52% starting
+utilization at 1.5:1 gives for the frozen netlist; after the freeze an RTL
+change needs a reason from a report, a review or a failing test. Every open
+item stands in `signoff/pending` with its figure, and in the table below.
 
 ## Targets and results
 
-Each figure names the run that gave it (records in `runs/`; r05 and r06 are
+Each figure names the run that gave it (records in `runs/`; r05 to r07 are
 runs from clean checkouts).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner | no violation | func +0.198 ns, shift +8.648 ns | r06 |
-| Hold, every corner and mode | no violation | +0.011 ns (worst) | r06 |
-| Setup and hold uncertainty | 0.3 ns, 0.05 ns | in the SDC; sdc check passes | r06 |
-| Port budgets | in 4.0 ns, out 5.0 ns, APB 11 ns | sdc and constrained pass; port skew 0.158 ns | r06 |
-| clk insertion at slow | at most 2.7 ns (aim 2.5 ns) | 2.275 ns | r06 |
-| clk skew at slow | at most 0.6 ns | 0.469 ns | r06 |
+| Setup, slow corner | no violation | func +0.911 ns, shift +8.560 ns | r07 |
+| Hold, every corner and mode | no violation | +0.024 ns (worst) | r07 |
+| Setup and hold uncertainty | 0.3 ns, 0.05 ns | in the SDC; sdc check passes | r07 |
+| Port budgets | in 4.0 ns, out 5.0 ns, APB 11 ns | sdc and constrained pass; port skew 0.155 ns | r07 |
+| clk insertion at slow | at most 2.7 ns (aim 2.5 ns) | 2.199 ns | r07 |
+| clk skew at slow | at most 0.6 ns | 0.426 ns | r07 |
 | Starting utilization, aspect | 52%, 1.5:1 | 52.0%, 1.502 (frozen outline) | r04 |
-| Static IR drop, VDD and VSS | at most 2% | 1.32 mV (0.110%) at 71.2 mW | r06 |
+| Static IR drop, VDD and VSS | at most 2% | 1.16 mV (0.097%) at 71.2 mW | r07 |
 | Segment throughput | at most 4,500 cycles | 4,172 cycles (bench workload) | r06 |
-| Placed cells | about 31,000 | 30,693 logic cells synthesized, 39,674 placed | r06 |
-| Slew, capacitance, fanout | Liberty and kit limits | 67 slew, 64 capacitance, 5 fanout misses (open) | r06 |
-| DRC (with the extra rules), LVS, antennas | clean | DRC and LVS clean in r05; LVS and antennas clean in r06 | r05, r06 |
+| Placed cells | about 31,000 | 30,693 logic cells synthesized, 39,851 placed | r06, r07 |
+| Slew, capacitance, fanout, port buffers | Liberty and kit limits | 0 slew, 1 capacitance (304 fF), 5 fanout, 6 scan-input buffer misses (open) | r07 |
+| DRC (with the extra rules), LVS, antennas | clean | DRC and LVS clean in r05; LVS clean in r06; antennas clean in r07 | r05, r06, r07 |
 | Scan chains | eight, chain 0 pclk, 1 to 7 within 5% | 150 and 846 to 847 flops; shift simulation passes | r06 |
 | After the kit update (ECO) | every target above, no banned cell | not started (7,037 sg13g2_buf_1 and sg13g2_inv_1 in r04) | r04 |
 
@@ -57,7 +57,7 @@ to fail on a planted fault (`[[fault]]` entries in `signoff/minnow_im.toml`).
 |---|---|---|
 | Scan shift through every chain of the routed netlist | `scripts/scan_shift_sim.sh` | pass (r06) |
 | Four-state reset simulation in Icarus, no unknown control output | `scripts/xprop_sim.sh` | pass (r06) |
-| clk insertion and skew at each corner, every sink at its active edge | `scripts/clock_report.tcl` | pass (r06) |
+| clk insertion and skew at each corner, every sink at its active edge | `scripts/clock_report.tcl` | pass (r07: 2.199 ns, 0.426 ns) |
 | Starting utilization, aspect, keep-outs, pin sides, macro orientation, chains, layers | `scripts/check_floorplan.tcl` | pass (r06) |
 
 The SDC sets no slew limit on clock paths, so no clock-path slew check of the
@@ -74,8 +74,8 @@ project's own is needed; the sign-off command's clock-pin slew at typical was
   only copies the configuration again before the real segment start, and the
   third captures the same held word again. No test can catch them; the bars
   allow for them.
-- Commit b5147d3 (repair margins against the electrical misses) has been run
-  through the flow but not through the whole sign-off command.
+- The latest layout (r07) was judged by the timing and layout groups only;
+  the function, logic and deck checks rest on r05 and r06.
 - Figures at the fast and slow corners rest on the kit's SRAM Liberty views,
   which are compiler views, not characterization of this layout.
 
