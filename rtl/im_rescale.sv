@@ -22,7 +22,7 @@ module im_rescale (
   );
 
   // ==========================================================================
-  // Carry-save helpers
+  // Carry-save functions
   // ==========================================================================
 
   function automatic logic [28:0] sum3(input logic [28:0] a, input logic [28:0] b, input logic [28:0] c);
