@@ -9,8 +9,9 @@ source constraints/minnow_im_clocks.sdc
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
-# Every scan flop takes its scan input while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its fan-out to every scan-enable and clock-gate
+# test-enable pin is timed. It must settle within one shift cycle between the
+# last shift edge and the capture edge, and both its values are timed here.
 # The reset synchronisers are bypassed and the SRAMs disabled while the chains shift.
 set_case_analysis 1 [get_ports scan_mode]
 

@@ -126,6 +126,11 @@ func   0        0           normal operation
 shift  1        1           shift at 25 MHz on clk and pclk
 ====== ======== =========== ==================================================
 
+scan_en is timed in the shift mode with the scan port budget (1.0 ns after the
+mean clk arrival at most), and it may change only while the clocks run at the
+shift rate, because its fan-out tree takes more than one clk period at
+100 MHz.
+
 Chain 0 (scan_in[0] to scan_out[0]) holds the pclk flip-flops, and chains 1 to
 7 the clk flip-flops. No chain crosses a clock domain. With scan_mode = 1 the
 reset synchronisers are bypassed, so rst_n and presetn reach the flip-flops

@@ -472,6 +472,13 @@ func   0        0           clk 100 MHz, pclk 40 MHz
 shift  1        1           clk and pclk 25 MHz
 ====== ======== =========== ==================================
 
+scan_en changes only while the clocks run at the shift rate. It reaches about
+8,000 scan-enable and clock-gate test-enable pins through a buffer tree, and
+it must settle at every one of them within one shift cycle (40 ns) of a
+change, with the scan port budget at its input. The shift mode therefore
+leaves scan_en free and times its paths with both values, and the functional
+mode holds it at 0.
+
 -------------
 8 Floorplan
 -------------

@@ -667,6 +667,60 @@ foreach clock [all_clocks] {
     }
 }
 
+# ------------------------------------------------------------------------------
+# Fanout of tree buffers
+# ------------------------------------------------------------------------------
+# On a small gated net the tree builder can drive all sixteen buffers of its
+# fourth level straight from the root buffer, twice the fanout limit. Such a
+# net's loads are split by angle around the driver into groups of at most 8,
+# and each group gets a buffer of the driver's master (sg13g2_buf_8 behind an
+# inverter or a gate) at its centre.
+proc split_wide_clock_nets {} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [driver_of $net]
+        set loads  [loads_of $net]
+        if {$driver eq "NULL" || [llength $loads] <= 8} {
+            continue
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_buf_* $master]} {
+            set master sg13g2_buf_8
+        }
+        lassign [centre_of $inst] x y
+        set sorted [lsort -real -index 0 [lmap iterm $loads {
+            lassign [centre_of [$iterm getInst]] load_x load_y
+            list [expr {atan2($load_y - $y, $load_x - $x)}] $iterm
+        }]]
+        set groups [expr {int(ceil([llength $sorted] / 8.0))}]
+        if {$groups > 8} {
+            utl::error FLW 407 "Clock net [$net getName] has [llength $loads] loads, more than two levels of 8"
+        }
+        for {set k 0} {$k < $groups} {incr k} {
+            set first [expr {$k * [llength $sorted] / $groups}]
+            set last  [expr {($k + 1) * [llength $sorted] / $groups - 1}]
+            set group [lmap entry [lrange $sorted $first $last] {lindex $entry 1}]
+            lassign [middle_of $group] group_x group_y
+            set name   [$net getName]_split$k
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+            set output [odb::dbNet_create $block ${name}_net]
+            $output setSigType CLOCK
+            [input_iterm $buffer] connect $net
+            [output_iterm $buffer] connect $output
+            move_loads $group $output
+            $buffer setLocation [expr {$group_x - [[$buffer getMaster] getWidth] / 2}] $group_y
+            $buffer setPlacementStatus PLACED
+        }
+        incr split
+    }
+    utl::info FLW 408 "Split $split clock nets with more than 8 loads"
+}
+
 # The tree builder splits -clk_nets at spaces and looks each name up as
 # written, so the list is joined without Tcl quoting.
 set ::env(CTS_ARGS) [list \
@@ -700,6 +754,7 @@ if {[info commands build_clock_tree] eq ""} {
                 utl::error FLW 403 "Clock gate [$inst getName] lost its clock in the tree builder"
             }
         }
+        split_wide_clock_nets
         balance_branches
     }
 }

@@ -140,8 +140,23 @@ for {set index 0} {$index < $chains} {incr index} {
 set db          [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 for {set index 0} {$index < $chains} {incr index} {
-    set input [$block findBTerm "scan_in\[$index\]"]
-    set net   [$input getNet]
+    # Each scan input gets a buffer of its own at its pin, because the chains
+    # are stitched after the flow has buffered the other ports.
+    set input    [$block findBTerm "scan_in\[$index\]"]
+    set port_net [$input getNet]
+    set buffer   [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] scan_in_buffer_$index]
+    set net      [odb::dbNet_create $block scan_in_net_$index]
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $net
+    set pin_box [[lindex [$input getBPins] 0] getBBox]
+    set core    [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - 10 * $dbu, [$pin_box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - 10 * $dbu, [$pin_box yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     foreach flop $chain($index) {
         set inst [lindex $flop 0]
         [$inst findITerm SCD] connect $net
