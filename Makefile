@@ -44,6 +44,7 @@ bench:
 
 include flow/flow.mk
 include flow/checks.mk
+include eco/kit.mk
 
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 

@@ -66,6 +66,13 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # ------------------------------------------------------------------------------
+# Wire estimates
+# ------------------------------------------------------------------------------
+# Layer RC calibrated against this block's extraction and scaled from the
+# technology LEF, in place of the platform's figures
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 export GPL_TIMING_DRIVEN      = 1
@@ -80,12 +87,19 @@ export SCAN_CHAINS            = 8
 # ------------------------------------------------------------------------------
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
-# Long nets extract at 1.7 to 2.6 times the capacitance that the placement and
-# global-route estimates give them (r04, r06), so repair_design keeps 40% of
-# the slew and capacitance limits in hand.
+# With the calibrated layer RC, extraction is at most 1.15 times the
+# global-route estimate on the 50 longest nets of r07, 1.41 times at the 99th
+# percentile and 1.77 times at worst over every signal net of 100 fF or more.
+# A margin of 40% covers 1.67 times. Placement estimates miss the detours
+# round the SRAMs (up to 3.6 times), which only the repair after global
+# routing sees.
 export CAP_MARGIN             = 40
 export SLEW_MARGIN            = 40
-export HOLD_SLACK_MARGIN      = 0.05
+
+# The tightest hold paths of r07 (+0.024 ns at fast) run from in_data through
+# an sg13g2_buf_1 port buffer, a cell that the kit update replaces with a
+# faster one, so the frozen design keeps 0.1 ns of hold in hand.
+export HOLD_SLACK_MARGIN      = 0.10
 export SETUP_SLACK_MARGIN     = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts.tcl

@@ -30,11 +30,6 @@ set cts_dbu              $dbu
 set pad_count            0
 set held_buffers         {}
 
-# Clock nets are routed on Metal4 and Metal5, so the estimate for the tree
-# takes their resistance and capacitance in place of the platform's single
-# clock wire figure, which is close to Metal2.
-set_wire_rc -clock -layers {Metal4 Metal5}
-
 proc um {value} {
     return [expr {round($value * $::cts_dbu)}]
 }

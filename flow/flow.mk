@@ -22,7 +22,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 KIT_LIB    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_VIEWS = $(addprefix $(FLOW_WORK)/kit/RM_IHPSG13_1P_1024x64_c2_bm_bist_,slow_1p08V_125C.lib fast_1p32V_m55C.lib)
 
-.PHONY: synth floorplan place cts route finish views check-place clean-flow
+.PHONY: synth floorplan place cts route finish check-place clean-flow
 
 # ------------------------------------------------------------------------------
 # Run-time copies of kit views
@@ -57,25 +57,6 @@ finish: route
 	$(ORFS) finish
 
 # ------------------------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------------------------
-# Each corner's timing model is written in a session of its own, because with
-# several corners loaded the fast view takes the slow clock-to-output delays.
-VIEWS = $(BUILD)/views
-
-views: finish
-	mkdir -p $(VIEWS)
-	for corner in slow typ fast; do \
-	    $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
-	    cp $(FLOW_RESULTS)/minnow_im_$$corner.lib $(VIEWS)/minnow_im_$$corner.lib || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/minnow_im.lef $(VIEWS)/minnow_im.lef
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/minnow_im.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/minnow_im.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/minnow_im.spef
-	cp constraints/*.sdc $(VIEWS)/
-
-# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 # Each sign-off mode is read on the placed design. A name that matches nothing or
@@ -95,3 +76,12 @@ check-place: $(SRAM_VIEWS)
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# ------------------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------------------
+PICTURE_ODB ?= $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: picture
+picture:
+	openroad -python -no_splash -exit scripts/layout_picture.py $(PICTURE_ODB) $(BUILD)/layout.png

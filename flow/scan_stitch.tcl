@@ -37,15 +37,88 @@ proc clock_source {iterm} {
     }
 }
 
-# Order cells in vertical strips, up one strip and down the next.
+# ------------------------------------------------------------------------------
+# Zones
+# ------------------------------------------------------------------------------
+# The SRAM columns at west and east leave channels between their rows. A chain
+# that ran up a strip through a column would hop over an SRAM, and the router
+# takes such a hop round the SRAM's end, about 1.5 mm for one bit in r07. The
+# flops are therefore walked zone by zone, each channel of a column in turn
+# and the centre between the columns, so that the only hops between zones are
+# along a channel or up the column edge that faces the centre.
+set sram_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend sram_boxes [$inst getBBox]
+    }
+}
+set core      [$block getCoreArea]
+set middle    [expr {([$core xMin] + [$core xMax]) / 2}]
+set west_edge [$core xMin]
+set east_edge [$core xMax]
+foreach box $sram_boxes {
+    if {[$box xMax] < $middle} {
+        set west_edge [expr {max($west_edge, [$box xMax])}]
+    } else {
+        set east_edge [expr {min($east_edge, [$box xMin])}]
+    }
+}
+
+# Side and channel of a point. The channel is the number of SRAMs of its
+# column that start below it.
+proc zone_of {x y} {
+    if {$x < $::west_edge} {
+        set side west
+    } elseif {$x > $::east_edge} {
+        set side east
+    } else {
+        return {centre 0}
+    }
+    set channel 0
+    foreach box $::sram_boxes {
+        if {([$box xMax] < $::middle) == ($side eq "west") && [$box yMin] < $y} {
+            incr channel
+        }
+    }
+    return [list $side $channel]
+}
+
+# Order cells zone by zone, in vertical strips within a zone, up one strip and
+# down the next. West channels are walked from south to north, alternately
+# towards the centre and away from it, then the centre from west to east,
+# then the east channels from south to north, alternately from the die edge
+# and towards it.
 proc serpentine {flops strip} {
+    set zones [dict create]
+    foreach flop $flops {
+        lassign [[lindex $flop 0] getLocation] x y
+        dict set zones [zone_of $x $y] 1
+    }
+    set order {}
+    foreach side {west centre east} {
+        set channels [lsort -integer [lmap zone [dict keys $zones] {
+            if {[lindex $zone 0] ne $side} continue
+            lindex $zone 1
+        }]]
+        set index 0
+        foreach channel $channels {
+            set direction [expr {($index % 2 == 0) == ($side ne "east") ? 1 : -1}]
+            dict set order [list $side $channel] [list [dict size $order] $direction]
+            incr index
+        }
+    }
+
     set keyed {}
     foreach flop $flops {
         lassign [[lindex $flop 0] getLocation] x y
-        set column [expr {$x / $strip}]
-        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $flop]
+        lassign [dict get $order [zone_of $x $y]] rank direction
+        set column [expr {$direction * ($x / $strip)}]
+        lappend keyed [list $rank $column [expr {$column % 2 ? -$y : $y}] $flop]
     }
-    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+    set keyed [lsort -integer -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    return [lmap item $keyed {lindex $item 3}]
 }
 
 # ------------------------------------------------------------------------------
