@@ -45,22 +45,23 @@ proc clock_source {iterm} {
 # takes such a hop round the SRAM's end, about 1.5 mm for one bit in r07. The
 # flops are therefore walked zone by zone, each channel of a column in turn
 # and the centre between the columns, so that the only hops between zones are
-# along a channel or up the column edge that faces the centre.
-set sram_boxes {}
+# along a channel or up the column edge that faces the centre. The flow
+# sources this hook inside a procedure, so the zone figures are global.
+set ::sram_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        lappend sram_boxes [$inst getBBox]
+        lappend ::sram_boxes [$inst getBBox]
     }
 }
-set core      [$block getCoreArea]
-set middle    [expr {([$core xMin] + [$core xMax]) / 2}]
-set west_edge [$core xMin]
-set east_edge [$core xMax]
-foreach box $sram_boxes {
-    if {[$box xMax] < $middle} {
-        set west_edge [expr {max($west_edge, [$box xMax])}]
+set core        [$block getCoreArea]
+set ::middle    [expr {([$core xMin] + [$core xMax]) / 2}]
+set ::west_edge [$core xMin]
+set ::east_edge [$core xMax]
+foreach box $::sram_boxes {
+    if {[$box xMax] < $::middle} {
+        set ::west_edge [expr {max($::west_edge, [$box xMax])}]
     } else {
-        set east_edge [expr {min($east_edge, [$box xMin])}]
+        set ::east_edge [expr {min($::east_edge, [$box xMin])}]
     }
 }
 
