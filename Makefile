@@ -76,6 +76,7 @@ check-final:
 	$(MAKE) xprop-sim || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-net-pins || status=1; \
 	exit $$status
 
 clean:

@@ -29,3 +29,12 @@ clock-report:
 check-floorplan:
 	RESULTS_DIR=$(BUILD)/flow/results/ihp-sg13g2/minnow_im/base FLOW_CONFIG=flow/config.mk \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Every pin of every routed net reached by the net's metal. Stands in for the
+# parasitics check on a net whose extraction loses a joint that the metal makes.
+.PHONY: check-net-pins
+check-net-pins:
+	set -o pipefail; mkdir -p $(BUILD)/checks; \
+	ODB=$(SCAN_DB) openroad -no_init -no_splash -exit -threads 2 scripts/check_net_pins.tcl \
+	    2>&1 | tee $(BUILD)/checks/net_pins.log
+	grep -q "^check_net_pins: PASS" $(BUILD)/checks/net_pins.log

@@ -117,3 +117,10 @@ build   = "openroad -no_init -no_splash -exit tests/faults/move_input_pin.tcl"
 command = "make check-floorplan"
 says    = "check_floorplan: 1 failures"
 needs   = ["build/flow/results/ihp-sg13g2/minnow_im/base/3_place.odb", "build/flow/results/ihp-sg13g2/minnow_im/base/2_floorplan.odb"]
+
+[[fault]]
+name    = "net_wire_cut"
+build   = "openroad -no_init -no_splash -exit tests/faults/cut_net_wire.tcl"
+command = "make check-net-pins"
+says    = "check_net_pins: FAIL"
+needs   = ["build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb"]
