@@ -45,6 +45,7 @@ bench:
 include flow/flow.mk
 include flow/checks.mk
 include eco/kit.mk
+include flow/views.mk
 
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 

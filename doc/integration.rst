@@ -141,24 +141,154 @@ and their BIST ports are tied off inside the block.
 7 Hand-off views
 ------------------
 
-The Makefile builds one set of views for the frozen design and one for the ECO.
-The views of each set are listed in the table.
+7.1 Views
+=========
 
-========== ===================================================================
-View       Content
-========== ===================================================================
-GDS        full layout of the block
-LEF        abstract with outline, pins and obstructions on Metal1 to Metal5
-           and TopMetal1
-Liberty    timing model at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
-Netlist    Verilog gate-level netlist with scan
-SPEF       extracted parasitics at each corner
-SDC        constraints of the func and shift modes
-========== ===================================================================
+The Makefile builds one set of views for the frozen design and one for the ECO
+with the same scripts. ``make views`` reads the routed database of the flow
+with the kit's extraction rules and writes build/views/frozen. ``make
+views-eco`` reads the ECO database with the updated rules and writes
+build/views/eco, so the ECO must have been run first. The files of each set are
+listed in the table.
 
-The ECO set is extracted with the updated capacitance. The SRAM placement, pins
-and outline are the same in both sets, so the SoC floorplan does not change
-with the ECO.
+============================ ==================================================
+File                         Content
+============================ ==================================================
+minnow_im.gds                full layout of the block
+minnow_im.lef                abstract with outline, pins and obstructions
+minnow_im_CORNER.lib         timing model of the func mode at slow_1p08V_125C,
+                             typ_1p20V_25C and fast_1p32V_m40C
+minnow_im.v                  gate-level netlist with scan, without fillers
+minnow_im_pg.v               the same netlist with VDD and VSS and with the
+                             fillers, for LVS
+minnow_im.spef               extracted parasitics, valid at all three corners
+minnow_im_MODE_CORNER.sdc    constraints of the func and shift modes at each
+                             corner
+compare.rpt                  read-back check of the timing models
+============================ ==================================================
+
+The SRAM placement, pins and outline are the same in both sets, so the SoC
+floorplan does not change with the ECO.
+
+7.2 Construction and checks
+===========================
+
+The abstract is written by OpenROAD with each layer that the block uses
+obstructed over the extent of its shapes. Signal pins lie on Metal2 at the
+south edge and on Metal3 at the west and east edges, and VDD and VSS are the
+TopMetal1 straps. Metal1 to Metal5 and TopMetal1 are obstructed, and TopMetal2
+carries neither pin nor obstruction. A band of 10.7 um along the north edge
+holds no shape of the block and is not obstructed. The build stops if the
+database has any shape on TopMetal2, removes any TopMetal2 obstruction from the
+abstract, and checks the outline, a pin for every port, the pin layers and the
+obstructed layers.
+
+The SPEF is extracted by OpenRCX from the routed database, with cut resistances
+of 22 ohm for Cont, 20 ohm for Via1 to Via4, 4 ohm for TopVia1 and 2.2 ohm for
+TopVia2. The kit's rules and the updated rules each hold a single model, so one
+extraction serves all three corners. The build stops on rules with more than
+one model. The plain netlist keeps the antenna diodes, because the SPEF loads
+their pins.
+
+The mode SDCs count the port budgets from the clock pin of a register near the
+mean clock arrival. For the hand-off, each mode SDC is read by OpenSTA on the
+routed block with its clock tree and SPEF at one corner and written back with
+every budget turned into a delay against the clock edge at the clock port. An
+input delay is the budget plus that register's clock arrival, and an output
+delay is the budget minus it, with the late arrival for -max and the early
+arrival for -min. The arrival differs by corner, so there is one file for each
+mode and corner, and each file is right only at its own corner. The files
+source nothing and name only ports and clocks. The build reads every file again
+and requires the setup and hold slack at each port to be within 1 ps of those
+under the mode SDC. For r07 they agreed within 0.1 ps.
+
+The timing models are written by write_timing_model, one corner in each
+session, from the func SDC of that corner without set_driving_cell, because a
+port driver would be counted into every arc. The models leave out the clock
+uncertainty and the OCV derates, which write_timing_model ignores, so the SoC
+applies its own to the model's arcs. The clock pins carry the insertion delay
+as min and max clock tree paths. The ports scan_en and scan_mode are held low
+in the func mode, and apb_pwdata[31:10] are not read, so these ports have no
+arcs. The SRAM has no
+view at -40 C, so its -55 C view stands in at the fast corner.
+
+Each model is read back into OpenSTA and instantiated in a top with the ports
+of the netlist. At 15 ports of the three interfaces, the setup and hold of the
+inputs and the clock-to-output delays of the outputs are timed with zero port
+delays, no uncertainty and no derates, and set beside the same figures of the
+flat block with its SPEF at that corner. The build fails if a model cannot be
+read, lacks a port of the netlist or one of these arcs, or differs from the
+flat block by more than 50 ps. For r07 every figure of the models was within
+5 ps of the flat block at all three corners.
+Some of the slow-corner figures are listed in the table, in ns from the clock
+edge at the clock port. The last column gives the flat block with the 5 % OCV
+derates of sign-off, which the models leave out.
+
+============== ================ ================ ================ ================
+Port           Arc              Model            Flat             Flat with OCV
+============== ================ ================ ================ ================
+in_valid       setup            0.875            0.875            0.974
+in_data[0]     setup            -1.252           -1.252           -1.141
+in_data[0]     hold             1.394            1.394            1.506
+in_ready       clock to output  3.032 to 3.140   3.033 to 3.141   2.881 to 3.298
+out_ready      setup            1.090            1.090            1.194
+out_ready      hold             1.183            1.183            1.296
+out_data[0]    clock to output  2.678 to 2.720   2.679 to 2.720   2.545 to 2.857
+apb_psel       setup            1.726            1.726            1.857
+apb_pwdata[0]  hold             0.226            0.226            0.267
+apb_prdata[0]  clock to output  1.216 to 1.222   1.216 to 1.222   1.155 to 1.283
+============== ================ ================ ================ ================
+
+7.3 Clock insertion
+===================
+
+The insertion delays of r07 are listed in the table, in ns from the clock pin to
+the registers and SRAM clock pins at their active edge. The sink ranges leave
+out the OCV derates and the driver at the clock port, and equal the clock tree
+paths of the models. The falling-edge registers of clk count from the falling
+edge. The reference is the register from which the port budgets count, with
+the sign-off derates, and its mean arrival is the insertion delay that the SoC
+balances against (section 2).
+
+================ ============== ============== ================ ============== ================
+Corner           clk, rising    clk, falling   clk reference    pclk           pclk reference
+                 (5,369 sinks)  (564 sinks)    early, late,     (150 sinks)    early, late,
+                                               mean                            mean
+================ ============== ============== ================ ============== ================
+slow_1p08V_125C  1.605 to 2.010 1.823 to 2.022 1.843, 2.037,    0.609 to 0.726 0.763, 0.843,
+                                               1.940                           0.803
+typ_1p20V_25C    1.047 to 1.341 1.195 to 1.356 1.211, 1.338,    0.389 to 0.472 0.489, 0.541,
+                                               1.275                           0.515
+fast_1p32V_m40C  0.741 to 0.960 0.849 to 0.974 0.852, 0.941,    0.274 to 0.327 0.331, 0.366,
+                                               0.897                           0.349
+================ ============== ============== ================ ============== ================
+
+The clock report, which judges the 2.7 ns limit, counts the driver at the clock
+port and the derates, and gave 2.199 ns at the slow corner for r07.
+
+7.4 Use in the SoC
+==================
+
+The SoC must meet the conditions in the table when it uses the views.
+
+============== ================================================================
+Item           Condition
+============== ================================================================
+Clock balance  the SoC tree delivers clk to the pin earlier than to its own
+               registers by the block's mean arrival at each corner (section
+               7.3)
+Duty cycle     clk is high and low for at least 4.5 ns each at the pin (section
+               2). The models cannot check it, because the half-cycle paths lie
+               inside the block
+Resets         as in section 3. The models give rst_n and presetn a setup arc
+               only, from the 10 ns bound of the SDC, and no hold check
+Port budgets   as in section 4, which the SDC of each corner holds as plain
+               delays. The SoC adds its own uncertainty and derates to the
+               model arcs
+Power          VDD and VSS are joined from TopMetal2 onto the TopMetal1 straps
+               (4 um wide, 90 um apart for each net, the two nets alternating).
+               TopMetal2 is free over the whole block
+============== ================================================================
 
 -----------------
 8 Kit update
