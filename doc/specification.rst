@@ -699,20 +699,8 @@ pins adds to it and is budgeted separately.
 The frozen design is built and signed off on the kit as installed. The kit's
 later update is applied by script at build time, to copies under build/, and
 the ECO runs on the signed-off database. SRAM placement, pins and outline stay
-as frozen. The update changes the items in the table.
-
-=============================== ===============================================
-Change                          Cells or layers
-=============================== ===============================================
-Latches other than clock gates  sg13g2_dlhq_1, sg13g2_dlhr_1, sg13g2_dlhrq_1,
-banned                          sg13g2_dllr_1, sg13g2_dllrq_1
-Delay cells banned              sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1,
-                                sg13g2_dlygate4sd3_1
-Smallest drives banned          sg13g2_buf_1, sg13g2_inv_1, sg13g2_ebufn_2,
-                                sg13g2_einvn_2
-Wire capacitance +8 %           Metal1 to Metal5, in the technology LEF and in
-                                the extraction rules
-=============================== ===============================================
+as frozen. The update bans some cells and raises the wire capacitance, as
+section 12.1 gives in full.
 
 The frozen design prepares for the update. It keeps setup margin for the extra
 wire load and 0.2 ns of insertion margin (section 9.3), meets the SRAM holds
@@ -722,3 +710,66 @@ extracts with the updated rules and repairs timing on the routed database. The
 RTL and scripts of the frozen design stay unchanged, so that make rebuilds its
 database. The ECO database must meet every target of this specification and
 contain no banned instance.
+
+12.1 Banned cells and scaled capacitance
+========================================
+
+The banned cells are derived from the kit's typical and slow standard-cell
+Liberty, which must give the same list. A latch is a cell with a latch group
+and no clock_gating_integrated_cell attribute, so sg13g2_lgcp_1 and
+sg13g2_slgcp_1 stay allowed. A delay cell has a buffer function and a DLY
+footprint. Buffers and inverters, plain or three-state, are grouped into
+families by name without the drive suffix, and the smallest drive of each
+family is banned. The kit has no clock buffer family. The banned cells and
+their replacements are listed in the following table.
+
+===================== ============================== ======================
+Cell                  Rule                           Replacement
+===================== ============================== ======================
+sg13g2_dlhq_1         latch                          none
+sg13g2_dlhr_1         latch                          none
+sg13g2_dlhrq_1        latch                          none
+sg13g2_dllr_1         latch                          none
+sg13g2_dllrq_1        latch                          none
+sg13g2_dlygate4sd1_1  delay cell                     none
+sg13g2_dlygate4sd2_1  delay cell                     none
+sg13g2_dlygate4sd3_1  delay cell                     none
+sg13g2_buf_1          smallest buffer                sg13g2_buf_2
+sg13g2_inv_1          smallest inverter              sg13g2_inv_2
+sg13g2_ebufn_2        smallest three-state buffer    sg13g2_ebufn_4
+sg13g2_einvn_2        smallest three-state inverter  sg13g2_einvn_4
+===================== ============================== ======================
+
+Each latch and delay cell comes in one drive only, so no cell of its family
+remains. The design has no latch, and hold is met without delay cells
+(section 10.2).
+
+The capacitance of wires on Metal1 to Metal5 is multiplied by 1.08 in the
+quantities of the following table. Resistance, the RESOVER tables (spacings
+and resistance only) and every TopMetal1 and TopMetal2 entry are unchanged.
+A TopMetal1 wire over Metal5 keeps the kit's value, because the table gives
+the capacitance of the TopMetal1 wire.
+
+================ ================================= =============================
+File             Quantity                          Entries scaled
+================ ================================= =============================
+Technology LEF   CAPACITANCE CPERSQDIST,           10 (two a layer)
+                 EDGECAPACITANCE
+OpenRCX rules    coupling and fringe columns of    85 tables, 1,001 rows,
+                 the OVER, UNDER, DIAGUNDER and    2,002 values in each of the
+                 OVERUNDER tables of layers 1 to 5 two rule files
+================ ================================= =============================
+
+The technology LEF values before and after the update are given in the
+following table.
+
+======= ======================= ======================= ================== ==================
+Layer   CPERSQDIST, kit         CPERSQDIST, updated     EDGECAPACITANCE,   EDGECAPACITANCE,
+        (pF/um2)                (pF/um2)                kit (pF/um)        updated (pF/um)
+======= ======================= ======================= ================== ==================
+Metal1  3.49E-05                3.7692E-05              3.16E-05           3.4128E-05
+Metal2  1.81E-05                1.9548E-05              4.47E-05           4.8276E-05
+Metal3  1.20E-05                1.296E-05               4.48E-05           4.8384E-05
+Metal4  8.94E-06                9.6552E-06              4.50E-05           4.86E-05
+Metal5  7.13E-06                7.7004E-06              4.37E-05           4.7196E-05
+======= ======================= ======================= ================== ==================
