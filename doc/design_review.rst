@@ -92,3 +92,20 @@ run that covers it.
 |       |                                              |          | fall-to-rise transfers are constrained   |                          |
 |       |                                              |          | with it.                                 |                          |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| 14    | Long nets extracted at 1.7 to 2.6 times the  | medium   | The layer RC is fitted per layer to the  | rc_correlation on r07    |
+|       | flow's estimates, so repair worked to its    |          | extraction and scaled from the           | and r09, electrical      |
+|       | margins blind, and a scan hop over an SRAM   |          | technology LEF, so it follows the kit    | check of r09             |
+|       | ended 4 fF over its capacitance limit (r07). |          | update. The chains are stitched zone by  |                          |
+|       |                                              |          | zone, so that no hop runs round the far  |                          |
+|       |                                              |          | end of an SRAM.                          |                          |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| 15    | scan_en was a constant in both sign-off      | medium   | The shift mode leaves scan_en free with  | slack check, shift mode, |
+|       | modes and a false path in the flow, so its   |          | the scan port budget, and it must settle | r08 and r09              |
+|       | tree of about 8,000 loads was never timed.   |          | within one 40 ns shift cycle             |                          |
+|       |                                              |          | (specification, section 7).              |                          |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| 16    | The tightest hold paths (+0.024 ns at fast,  | medium   | The flow repairs hold to 0.1 ns, and the | slack check of r09 and   |
+|       | r07) ran through sg13g2_buf_1 port buffers,  |          | ECO replaces cells before it repairs     | of the ECO database      |
+|       | which the kit update replaces with faster    |          | hold.                                    |                          |
+|       | cells.                                       |          |                                          |                          |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
