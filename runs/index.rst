@@ -22,6 +22,8 @@ r04 f43409b  GDS          +0.15      0.00      met       0       0     740,397  
 r05 f63bea3  sign-off     -0.534     -0.75     +0.029    0       0     745,804    r05_clean_signoff.rst
 r06 bdb281a  sign-off     +0.198     0.00      +0.011    0       0     735,503    r06_tree_and_stitch.rst
 r07 b5147d3  sign-off     +0.911     0.00      +0.024    0       0     739,181    r07_repair_margins.rst
+r08 6c66d4f  sign-off     +0.867     0.00      +0.028    0       0     -          r08_scan_inputs_and_fanout.rst
+r09 08be4a1  sign-off     +0.658     0.00      +0.079    0       0     749,574    r09_closing.rst
 === ======== ============ ========== ========= ========= ======= ===== ========== ===========================================
 
 For r01 the slack is the flow SDC's, before the scan-enable paths were taken
