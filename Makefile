@@ -11,7 +11,7 @@ SIGNOFF_ARGS ?=
 
 export BUILD FLOW_THREADS
 
-.PHONY: all ci test model-test vectors check-vectors bench signoff check-final clean
+.PHONY: all ci test model-test vectors check-vectors bench signoff signoff-frozen signoff-eco check-final check-final-eco clean
 
 all: place
 
@@ -45,6 +45,7 @@ bench:
 include flow/flow.mk
 include flow/checks.mk
 include eco/kit.mk
+include eco/eco.mk
 include flow/views.mk
 
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
@@ -61,14 +62,27 @@ ci: model-test check-vectors
 test: ci
 
 # -----------------------------------------------------------------------------
-# Sign-off: every level from a clean checkout, then the project's own checks
+# Sign-off: the frozen design and its ECO from a clean checkout
 # -----------------------------------------------------------------------------
-# The own checks run even when the sign-off command fails, so that every miss
-# is known; the target fails if any of them fails.
+# The frozen design's sign-off and the ECO both start from the routed frozen
+# database, so they run side by side. Every check runs even when an earlier
+# one fails, so that every miss is known; the target fails if any fails.
 signoff: finish
+	status=0; \
+	$(MAKE) -k -j2 -Orecurse signoff-frozen eco || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+signoff-frozen:
 	status=0; \
 	$(SIGNOFF) run signoff/minnow_im.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-final || status=1; \
+	exit $$status
+
+signoff-eco:
+	status=0; \
+	$(SIGNOFF) run signoff/minnow_im_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) check-final-eco || status=1; \
 	exit $$status
 
 check-final:
@@ -78,6 +92,22 @@ check-final:
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-net-pins || status=1; \
+	exit $$status
+
+# The same checks on the ECO database, with its own parasitics, then the
+# banned-cell and frozen-SRAM checks
+ECO_DB = $(BUILD)/eco/eco_final.odb
+
+check-final-eco:
+	status=0; \
+	$(MAKE) scan-sim SCAN_DB=$(ECO_DB) || status=1; \
+	$(MAKE) xprop-sim || status=1; \
+	$(MAKE) clock-report SCAN_DB=$(ECO_DB) SRAM_LIB_DIR=$(BUILD)/eco/kit \
+	    SPEF_SLOW=$(BUILD)/eco/spef/eco_final_slow.spef SPEF_TYP=$(BUILD)/eco/spef/eco_final_typ.spef \
+	    SPEF_FAST=$(BUILD)/eco/spef/eco_final_fast.spef || status=1; \
+	$(MAKE) check-floorplan PLACED_DB=$(ECO_DB) || status=1; \
+	$(MAKE) check-net-pins SCAN_DB=$(ECO_DB) || status=1; \
+	$(MAKE) check-eco || status=1; \
 	exit $$status
 
 clean:

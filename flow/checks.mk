@@ -16,19 +16,23 @@ xprop-sim:
 	BUILD=$(BUILD) scripts/xprop_sim.sh
 
 # Clock insertion and skew of the routed layout at each corner
-FINAL_SPEF ?= $(BUILD)/flow/results/ihp-sg13g2/minnow_im/base/6_final.spef
+FINAL_SPEF   ?= $(BUILD)/flow/results/ihp-sg13g2/minnow_im/base/6_final.spef
+SPEF_SLOW    ?= $(FINAL_SPEF)
+SPEF_TYP     ?= $(FINAL_SPEF)
+SPEF_FAST    ?= $(FINAL_SPEF)
+SRAM_LIB_DIR ?= $(BUILD)/flow/kit
 
 .PHONY: clock-report
 clock-report:
-	ODB=$(SCAN_DB) SRAM_LIB_DIR=$(BUILD)/flow/kit \
-	    SPEF_SLOW=$(FINAL_SPEF) SPEF_TYP=$(FINAL_SPEF) SPEF_FAST=$(FINAL_SPEF) \
+	ODB=$(SCAN_DB) SRAM_LIB_DIR=$(SRAM_LIB_DIR) \
+	    SPEF_SLOW=$(SPEF_SLOW) SPEF_TYP=$(SPEF_TYP) SPEF_FAST=$(SPEF_FAST) \
 	    openroad -exit -no_splash -threads 4 scripts/clock_report.tcl
 
 # Floorplan, pins, macros and chains of the placed design
 .PHONY: check-floorplan
 check-floorplan:
 	RESULTS_DIR=$(BUILD)/flow/results/ihp-sg13g2/minnow_im/base FLOW_CONFIG=flow/config.mk \
-	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	    $(if $(PLACED_DB),PLACED_DB=$(PLACED_DB)) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Every pin of every routed net reached by the net's metal. Stands in for the
 # parasitics check on a net whose extraction loses a joint that the metal makes.

@@ -1,0 +1,50 @@
+# ==============================================================================
+# eco_3_repair.tcl  Timing and limit repair on the updated parasitics
+# ==============================================================================
+
+source [file join [file dirname [info script]] eco_setup.tcl]
+
+set report [open $::eco_work/reports/eco_3_repair.rpt w]
+
+eco_read_design $::eco_work/eco_2_replace.odb {slow fast} eco_1_extract
+eco_layer_rc
+eco_read_sdc constraints/minnow_im_flow.sdc
+eco_dont_use
+
+set block [ord::get_db_block]
+
+eco_summary $report "Flow SDC before repair"
+
+set before [eco_masters]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# The wires of touched nets are taken off now, because stage 4 routes them
+# again. Their extracted parasitics stay loaded. On a design that is still
+# fully routed the resizer would take changed nets from the global router,
+# which has no routes in a new session (RSZ-0074), so it estimates them from
+# placement, with the layer figures of the updated kit.
+set touched [eco_touched_nets]
+eco_report_line $report "\nTouched nets [llength $touched], wires taken off [eco_destroy_wires $touched]"
+est::set_parasitics_src placement
+
+if {[design_is_routed]} {
+    eco_report_line $report "No net changed since the start, so no repair is run"
+} else {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    eco_repair_extracted_limits $report
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning
+    repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
+# ------------------------------------------------------------------------------
+# Legalization with unchanged cells held
+# ------------------------------------------------------------------------------
+eco_legalize_changes $before $report
+
+eco_summary $report "\nFlow SDC after repair (estimates on changed nets)"
+
+write_db $::eco_work/eco_3_repair.odb
+eco_report_line $report "\neco_3_repair: [eco_elapsed] s"
+close $report

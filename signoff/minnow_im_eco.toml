@@ -1,0 +1,146 @@
+# =============================================================================
+# minnow_im_eco.toml  Sign-off configuration of the kit-update ECO
+# =============================================================================
+
+include = "signoff/minnow_im.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/minnow_im/base/1_2_yosys.v"
+odb   = "build/eco/eco_final.odb"
+gds   = "build/eco/eco_final.gds"
+
+# -----------------------------------------------------------------------------
+# Updated kit
+# -----------------------------------------------------------------------------
+[platform]
+lef = ["build/kit_update/sg13g2_tech.lef", "build/kit_update/sg13g2_stdcell.lef"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+rcx  = "build/kit_update/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+rcx  = "build/kit_update/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+rcx  = "build/kit_update/IHP_rcx_patterns.rules"
+
+# -----------------------------------------------------------------------------
+# Frozen design
+# -----------------------------------------------------------------------------
+[frozen]
+start  = "build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb"
+keep   = ["logic", "pins", "pin_order", "outline"]
+reason = "the ECO only resizes and buffers the signed-off layout for the kit update, so its logic, pins and outline stay as signed off"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/minnow_im_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/minnow_im_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# -----------------------------------------------------------------------------
+# Port budgets beyond the functional ones
+# -----------------------------------------------------------------------------
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name      = "in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the flip-flops and the chains are stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[31]", "apb_pwdata[30]", "apb_pwdata[29]", "apb_pwdata[28]", "apb_pwdata[27]", "apb_pwdata[26]", "apb_pwdata[25]", "apb_pwdata[24]", "apb_pwdata[23]", "apb_pwdata[22]", "apb_pwdata[21]", "apb_pwdata[20]", "apb_pwdata[19]", "apb_pwdata[18]", "apb_pwdata[17]", "apb_pwdata[16]", "apb_pwdata[15]", "apb_pwdata[14]", "apb_pwdata[13]", "apb_pwdata[12]", "apb_pwdata[11]", "apb_pwdata[10]"]
+reason = "the widest writable register field has 10 bits, so write data bits 31 to 10 are ignored"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "clk reset, asserted asynchronously and released through im_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+modes  = ["func"]
+reason = "pclk reset, asserted asynchronously and released through im_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc_handshake.config_request", "u_cdc_handshake.config_ack", "u_cdc_handshake.need_config", "u_cdc_handshake.counts_request", "u_cdc_handshake.counts_ack"]
+reason = "request, acknowledge and re-request bits of the two four-phase handshakes, each through im_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc_handshake.config_holding", "u_cdc_handshake.counts_holding"]
+reason = "holding registers loaded only at the start of a transfer and read only after the request has passed its synchroniser"
+
+# -----------------------------------------------------------------------------
+# Faults for the project's own checks
+# -----------------------------------------------------------------------------
+[[fault]]
+name    = "banned_buffer"
+build   = "openroad -no_init -no_splash -exit tests/faults/banned_buffer.tcl"
+command = "make check-banned"
+says    = "check_banned: FAIL"
+needs   = ["build/eco/eco_final.odb", "build/kit_update/banned_cells.txt"]
+
+[[fault]]
+name    = "sram_moved"
+build   = "openroad -no_init -no_splash -exit tests/faults/move_sram.tcl"
+command = "make check-sram-frozen"
+says    = "check_sram_frozen: FAIL"
+needs   = ["build/eco/eco_final.odb", "build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb"]
+
+[[fault]]
+name    = "unscaled_metal3"
+build   = "make kit-update && tclsh tests/faults/unscaled_metal3.tcl"
+command = "make kit-check"
+says    = "kit_update: FAIL"
