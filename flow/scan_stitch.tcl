@@ -212,7 +212,16 @@ for {set index 0} {$index < $chains} {incr index} {
 # Stitching
 # ------------------------------------------------------------------------------
 set db          [ord::get_db]
+# The flow has buffered the scan_en port; its buffer's output is the net that
+# every scan-enable pin joins, so that the port keeps its one buffer.
 set scan_enable [[$block findBTerm scan_en] getNet]
+set port_loads  [$scan_enable getITerms]
+if {[llength $port_loads] == 1 &&
+    [string match sg13g2_buf_* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    set scan_enable [[[lindex $port_loads 0] getInst] findITerm X]
+    set scan_enable [$scan_enable getNet]
+}
+utl::info FLW 507 "Scan-enable pins join net [$scan_enable getName]"
 for {set index 0} {$index < $chains} {incr index} {
     # Each scan input gets a buffer of its own at its pin, because the chains
     # are stitched after the flow has buffered the other ports.
@@ -271,6 +280,64 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# Global placement buffered the scan-enable and scan-data nets as they stood
+# before the stitch. The stitch takes every SCE and SCD pin off those trees, so
+# their buffers and inverters drive nothing: 232 of them were left in r10's
+# final database, and 711 with the cells that fed them. They are removed,
+# leaves first, until none is left; the resizer then buffers the stitched
+# nets afresh.
+proc drives_nothing {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return 0
+        }
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+set swept 0
+while {1} {
+    set dead {}
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] ||
+            [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+            if {[drives_nothing $inst]} {
+                lappend dead $inst
+            }
+        }
+    }
+    if {[llength $dead] == 0} {
+        break
+    }
+    foreach inst $dead {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach net $nets {
+            if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+        incr swept
+    }
+}
+utl::info FLW 506 "Removed $swept buffers and inverters that drove nothing after the stitch"
 
 # ------------------------------------------------------------------------------
 # Chain list
