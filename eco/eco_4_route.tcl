@@ -70,8 +70,11 @@ route_with_antennas $report "Detailed route"
 # Repair on the extracted route
 # ------------------------------------------------------------------------------
 # The router keeps its routes within this session, so what the repair changes
-# is routed incrementally, as in the flow's global route step. The extracted
-# network is dropped from the database once the SPEF is read.
+# is routed incrementally, as in the flow's global route step. Only drivers
+# over their limits are mended, by eco_repair_extracted_limits. repair_design
+# stops here with RSZ-0074 (a global route that reaches one of the two pins of
+# a net beside an SRAM), and setup and hold are left to stage 3's margins. The
+# extracted network is dropped from the database once the SPEF is read.
 eco_extract eco_4_route
 foreach corner {slow fast} {
     read_spef -corner $corner $::eco_work/spef/eco_4_route_$corner.spef
@@ -83,11 +86,7 @@ eco_summary $report "\nFlow SDC after routing"
 
 set before [eco_masters]
 global_route -start_incremental
-est::set_parasitics_src detailed_routing
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 eco_repair_extracted_limits $report
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning
-repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 eco_legalize_changes $before $report
 global_route -end_incremental
 
