@@ -89,6 +89,7 @@ check-final:
 	status=0; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) xprop-sim || status=1; \
+	$(MAKE) xprop-sim-netlist || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-net-pins || status=1; \
@@ -101,7 +102,7 @@ ECO_DB = $(BUILD)/eco/eco_final.odb
 check-final-eco:
 	status=0; \
 	$(MAKE) scan-sim SCAN_DB=$(ECO_DB) || status=1; \
-	$(MAKE) xprop-sim || status=1; \
+	$(MAKE) xprop-sim-netlist SCAN_DB=$(ECO_DB) || status=1; \
 	$(MAKE) clock-report SCAN_DB=$(ECO_DB) SRAM_LIB_DIR=$(BUILD)/eco/kit \
 	    SPEF_SLOW=$(BUILD)/eco/spef/eco_final_slow.spef SPEF_TYP=$(BUILD)/eco/spef/eco_final_typ.spef \
 	    SPEF_FAST=$(BUILD)/eco/spef/eco_final_fast.spef || status=1; \

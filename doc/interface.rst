@@ -56,7 +56,7 @@ in_valid and out_ready reach registers through one level of logic at most.
 scan_en and scan_mode are both 0 in the functional mode and both 1 in the shift
 mode. scan_in[0] and scan_out[0] belong to chain 0, which holds the pclk
 flip-flops, and bits 1 to 7 to the clk chains 1 to 7. Their budgets are set in
-the shift constraints.
+the shift constraints. scan_out is 0 while scan_mode is 0.
 
 --------
 2 Cells

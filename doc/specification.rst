@@ -460,8 +460,9 @@ balanced within 5 %. No chain crosses a clock domain, so no lockup latch is
 needed. The falling-edge registers of the banks stand at the head of their
 chains, because a falling-edge flip-flop behind a rising-edge one would take
 each bit in the same shift cycle and the chain would lose a stage. scan_in and
-scan_out are connected by the flow. The SRAMs are disabled in scan_mode and
-their BIST ports are not used.
+scan_out are connected by the flow, and each scan_out is gated with scan_mode,
+so that it is low in the functional mode as in the RTL. The SRAMs are disabled
+in scan_mode and their BIST ports are not used.
 
 The two modes are listed in the table.
 

@@ -5,7 +5,7 @@
 BUILD   ?= build
 SCAN_DB ?= $(BUILD)/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb
 
-.PHONY: scan-sim xprop-sim
+.PHONY: scan-sim xprop-sim xprop-sim-netlist
 
 # Chains of the routed layout, shifted in test mode
 scan-sim:
@@ -14,6 +14,10 @@ scan-sim:
 # Control outputs of the RTL out of reset
 xprop-sim:
 	BUILD=$(BUILD) scripts/xprop_sim.sh
+
+# Control outputs of the routed layout's gate netlist out of reset
+xprop-sim-netlist:
+	BUILD=$(BUILD) XPROP_DB=$(SCAN_DB) scripts/xprop_sim.sh
 
 # Clock insertion and skew of the routed layout at each corner
 FINAL_SPEF   ?= $(BUILD)/flow/results/ihp-sg13g2/minnow_im/base/6_final.spef

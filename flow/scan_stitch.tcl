@@ -222,6 +222,12 @@ if {[llength $port_loads] == 1 &&
     set scan_enable [$scan_enable getNet]
 }
 utl::info FLW 507 "Scan-enable pins join net [$scan_enable getName]"
+set scan_mode [[$block findBTerm scan_mode] getNet]
+set port_loads [$scan_mode getITerms]
+if {[llength $port_loads] == 1 &&
+    [string match sg13g2_buf_* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    set scan_mode [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
+}
 for {set index 0} {$index < $chains} {incr index} {
     # Each scan input gets a buffer of its own at its pin, because the chains
     # are stitched after the flow has buffered the other ports.
@@ -253,17 +259,20 @@ for {set index 0} {$index < $chains} {incr index} {
             $output connect $net
         }
     }
-    # Each scan output gets a buffer of its own beside the last flop, because
-    # the port is driven by a buffer and the last Q may also feed logic.
+    # Each scan output is driven by a gate of its own beside the last flop,
+    # which holds the port low while scan_mode is 0, as the RTL does. The last
+    # flop of a clk chain has no reset, so the port would otherwise be
+    # unknown out of reset in normal operation.
     set port   [$block findBTerm "scan_out\[$index\]"]
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] scan_out_buffer_$index]
+    set gate   [odb::dbInst_create $block [$db findMaster sg13g2_and2_2] scan_out_gate_$index]
     $port disconnect
     set port_net [odb::dbNet_create $block scan_out_net_$index]
     $port connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $port_net
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_mode
+    [$gate findITerm X] connect $port_net
+    $gate setLocation {*}[$inst getLocation]
+    $gate setPlacementStatus PLACED
 }
 
 # The tie cells that held the scan outputs low in the RTL now drive nothing

@@ -24,8 +24,18 @@ proc net_reaches {from to} {
         }
         set next NULL
         foreach iterm [$to getITerms] {
-            if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-                set next [[[$iterm getInst] findITerm A] getNet]
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                set next [[$inst findITerm A] getNet]
+            }
+            # The gate at a scan output passes A while scan_mode is 1
+            set mode [[[ord::get_db_block] findBTerm scan_mode] getNet]
+            if {[string match sg13g2_and2_* $master] && [net_reaches $mode [[$inst findITerm B] getNet]]} {
+                set next [[$inst findITerm A] getNet]
             }
         }
         set to $next

@@ -124,3 +124,10 @@ build   = "openroad -no_init -no_splash -exit tests/faults/cut_net_wire.tcl"
 command = "make check-net-pins"
 says    = "check_net_pins: FAIL"
 needs   = ["build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb"]
+
+[[fault]]
+name    = "control_reset_cut"
+build   = "openroad -no_init -no_splash -exit tests/faults/cut_control_reset.tcl"
+command = "make xprop-sim-netlist SCAN_DB=build/faults/cut_control_reset.odb"
+says    = "xprop_sim: FAIL"
+needs   = ["build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb"]
