@@ -101,7 +101,8 @@ ECO_DB = $(BUILD)/eco/eco_final.odb
 
 check-final-eco:
 	status=0; \
-	$(MAKE) scan-sim SCAN_DB=$(ECO_DB) || status=1; \
+	$(MAKE) scan-sim SCAN_DB=$(ECO_DB) \
+	    SCAN_CHAIN_LIST=$(BUILD)/flow/results/ihp-sg13g2/minnow_im/base/scan_chains.txt || status=1; \
 	$(MAKE) xprop-sim-netlist SCAN_DB=$(ECO_DB) || status=1; \
 	$(MAKE) clock-report SCAN_DB=$(ECO_DB) SRAM_LIB_DIR=$(BUILD)/eco/kit \
 	    SPEF_SLOW=$(BUILD)/eco/spef/eco_final_slow.spef SPEF_TYP=$(BUILD)/eco/spef/eco_final_typ.spef \

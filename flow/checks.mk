@@ -4,12 +4,13 @@
 
 BUILD   ?= build
 SCAN_DB ?= $(BUILD)/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb
+SCAN_CHAIN_LIST ?= $(dir $(SCAN_DB))scan_chains.txt
 
 .PHONY: scan-sim xprop-sim xprop-sim-netlist
 
 # Chains of the routed layout, shifted in test mode
 scan-sim:
-	BUILD=$(BUILD) scripts/scan_shift_sim.sh $(SCAN_DB)
+	BUILD=$(BUILD) scripts/scan_shift_sim.sh $(SCAN_DB) $(SCAN_CHAIN_LIST)
 
 # Control outputs of the RTL out of reset
 xprop-sim:

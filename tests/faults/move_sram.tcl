@@ -1,7 +1,7 @@
 # ==============================================================================
 # move_sram.tcl  Deliberate test bug: an SRAM moved in the ECO layout
 # ==============================================================================
-# deliberate test bug: the first SRAM of the ECO database is moved up by one
+# The first SRAM of the ECO database is moved up by one
 # row (3.78 um), so the frozen-SRAM check must fail.
 
 set database build/eco/eco_final.odb
@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_1024x64_c2_bm_bist"} {
         lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
         $inst setLocation $x [expr {$y + [$block micronsToDbu 3.78]}]
         puts "[$inst getName] moved up by 3.78 um"
         break
