@@ -24,6 +24,8 @@ r06 bdb281a  sign-off     +0.198     0.00      +0.011    0       0     735,503  
 r07 b5147d3  sign-off     +0.911     0.00      +0.024    0       0     739,181    r07_repair_margins.rst
 r08 6c66d4f  sign-off     +0.867     0.00      +0.028    0       0     -          r08_scan_inputs_and_fanout.rst
 r09 08be4a1  sign-off     +0.658     0.00      +0.079    0       0     749,574    r09_closing.rst
+r10 ab0e715  sign-off     +0.658     0.00      +0.079    0       0     749,574    r10_signoff_and_eco.rst
+r10 38fcc7e  ECO sign-off +0.689     0.00      +0.086    0       0     765,730    r10_signoff_and_eco.rst
 === ======== ============ ========== ========= ========= ======= ===== ========== ===========================================
 
 For r01 the slack is the flow SDC's, before the scan-enable paths were taken
@@ -31,4 +33,5 @@ out of it; with the corrected constraints the same placement had no setup
 violation. r02's figures are those printed by the repair after the stock clock
 tree, at placement parasitics. r05 is the first run of ``make signoff`` from a
 clean checkout; its slack and hold are the sign-off command's, with extracted
-parasitics at every corner.
+parasitics at every corner. Rows marked ECO sign-off are the kit-update ECO on the frozen database of the
+same run, timed with the updated extraction rules.
