@@ -113,4 +113,5 @@ export FLOW_SDC               = $(PROJECT_DIR)/constraints/minnow_im_flow.sdc
 # filled with plain fillers only.
 export FILL_CELLS          = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_global_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 30
