@@ -93,6 +93,7 @@ check-final:
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-net-pins || status=1; \
+	$(MAKE) check-fanout || status=1; \
 	exit $$status
 
 # The same checks on the ECO database, with its own parasitics, then the
@@ -109,6 +110,7 @@ check-final-eco:
 	    SPEF_FAST=$(BUILD)/eco/spef/eco_final_fast.spef || status=1; \
 	$(MAKE) check-floorplan PLACED_DB=$(ECO_DB) || status=1; \
 	$(MAKE) check-net-pins SCAN_DB=$(ECO_DB) || status=1; \
+	$(MAKE) check-fanout SCAN_DB=$(ECO_DB) || status=1; \
 	$(MAKE) check-eco || status=1; \
 	exit $$status
 

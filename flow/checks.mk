@@ -47,3 +47,8 @@ check-net-pins:
 	ODB=$(SCAN_DB) openroad -no_init -no_splash -exit -threads 2 scripts/check_net_pins.tcl \
 	    2>&1 | tee $(BUILD)/checks/net_pins.log
 	grep -q "^check_net_pins: PASS" $(BUILD)/checks/net_pins.log
+
+# Fanout of every cell-driven net, antenna diodes left out
+.PHONY: check-fanout
+check-fanout:
+	ODB=$(SCAN_DB) openroad -no_init -no_splash -exit scripts/check_fanout.tcl

@@ -716,6 +716,78 @@ proc split_wide_clock_nets {} {
     utl::info FLW 408 "Split $split clock nets with more than 8 loads"
 }
 
+# A small gated net can take registers from two channels into one leaf, such
+# as pop_clk_centre in r12 (six registers 900 um apart), and the router then
+# puts antenna diodes on it until its fanout passes 8. A leaf whose registers
+# leave a gap of more than 500 um along its longer side is split at the
+# widest gap, each part under a buffer of the driver's master at its middle.
+# In r12 this took the three such leaves (gaps of 881 to 1,157 um) and none
+# of the leaves that span one SRAM or channel (gaps of 150 to 410 um).
+proc split_spread_leaves {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [driver_of $net]
+        set loads  [loads_of $net]
+        if {$driver eq "NULL" || [llength $loads] < 2} {
+            continue
+        }
+        set leaf 1
+        foreach iterm $loads {
+            if {![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+            }
+        }
+        if {!$leaf} {
+            continue
+        }
+        set xs [lmap iterm $loads {lindex [centre_of [$iterm getInst]] 0}]
+        set ys [lmap iterm $loads {lindex [centre_of [$iterm getInst]] 1}]
+        set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set axis   [expr {$width >= $height ? 0 : 1}]
+        set sorted [lsort -integer -index 0 [lmap iterm $loads {
+            list [lindex [centre_of [$iterm getInst]] $axis] $iterm
+        }]]
+        set gap 0
+        set cut 0
+        for {set k 1} {$k < [llength $sorted]} {incr k} {
+            set step [expr {[lindex $sorted $k 0] - [lindex $sorted [expr {$k - 1}] 0]}]
+            if {$step > $gap} {
+                set gap $step
+                set cut $k
+            }
+        }
+        if {$gap <= 500 * $dbu} {
+            continue
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {![string match sg13g2_buf_* $master]} {
+            set master sg13g2_buf_8
+        }
+        foreach {part first last} [list 0 0 [expr {$cut - 1}] 1 $cut end] {
+            set group [lmap entry [lrange $sorted $first $last] {lindex $entry 1}]
+            lassign [middle_of $group] group_x group_y
+            set name   [$net getName]_part$part
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+            set output [odb::dbNet_create $block ${name}_net]
+            $output setSigType CLOCK
+            [input_iterm $buffer] connect $net
+            [output_iterm $buffer] connect $output
+            move_loads $group $output
+            $buffer setLocation [expr {$group_x - [[$buffer getMaster] getWidth] / 2}] $group_y
+            $buffer setPlacementStatus PLACED
+        }
+        utl::info FLW 409 [format "Leaf %s split at a gap of %.0f um" [$net getName] [expr {$gap / double($dbu)}]]
+        incr split
+    }
+    utl::info FLW 410 "Split $split clock leaves with registers far apart"
+}
+
 # The tree builder splits -clk_nets at spaces and looks each name up as
 # written, so the list is joined without Tcl quoting.
 set ::env(CTS_ARGS) [list \
@@ -750,6 +822,7 @@ if {[info commands build_clock_tree] eq ""} {
             }
         }
         split_wide_clock_nets
+        split_spread_leaves
         balance_branches
     }
 }

@@ -260,15 +260,17 @@ for {set index 0} {$index < $chains} {incr index} {
         }
     }
     # Each scan output gets a buffer of its own beside the last flop, because
-    # the last Q may also feed logic, and a gate at its pin that holds the port
-    # low while scan_mode is 0, as the RTL does. The last flop of a clk chain
-    # has no reset, so the port would otherwise be unknown out of reset. The
-    # gate sits by the pin because scan_mode is a constant to the flow, which
-    # then never buffers its net.
-    set port     [$block findBTerm "scan_out\[$index\]"]
-    set buffer   [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] scan_out_buffer_$index]
-    set gate     [odb::dbInst_create $block [$db findMaster sg13g2_and2_2] scan_out_gate_$index]
-    set gate_net [odb::dbNet_create $block scan_out_gate_net_$index]
+    # the last Q may also feed logic, and a gate and port buffer at its pin
+    # that hold the port low while scan_mode is 0, as the RTL does. The last
+    # flop of a clk chain has no reset, so the port would otherwise be unknown
+    # out of reset. The gate sits by the pin because scan_mode is a constant
+    # to the flow, which then never buffers its net.
+    set port       [$block findBTerm "scan_out\[$index\]"]
+    set buffer     [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] scan_out_buffer_$index]
+    set gate       [odb::dbInst_create $block [$db findMaster sg13g2_and2_2] scan_out_gate_$index]
+    set driver     [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] scan_out_port_buffer_$index]
+    set gate_net   [odb::dbNet_create $block scan_out_gate_net_$index]
+    set driver_net [odb::dbNet_create $block scan_out_driver_net_$index]
     $port disconnect
     set port_net [odb::dbNet_create $block scan_out_net_$index]
     $port connect $port_net
@@ -276,14 +278,18 @@ for {set index 0} {$index < $chains} {incr index} {
     [$buffer findITerm X] connect $gate_net
     [$gate findITerm A] connect $gate_net
     [$gate findITerm B] connect $scan_mode
-    [$gate findITerm X] connect $port_net
+    [$gate findITerm X] connect $driver_net
+    [$driver findITerm A] connect $driver_net
+    [$driver findITerm X] connect $port_net
     $buffer setLocation {*}[$inst getLocation]
     $buffer setPlacementStatus PLACED
     set pin_box [[lindex [$port getBPins] 0] getBBox]
     set x [expr {max([$core xMin], min([$core xMax] - 10 * $dbu, [$pin_box xMin]))}]
     set y [expr {max([$core yMin], min([$core yMax] - 10 * $dbu, [$pin_box yMin]))}]
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
+    foreach cell [list $gate $driver] {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+    }
 }
 
 # The tie cells that held the scan outputs low in the RTL now drive nothing

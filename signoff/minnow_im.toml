@@ -128,6 +128,13 @@ needs   = ["build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb"]
 [[fault]]
 name    = "control_reset_cut"
 build   = "openroad -no_init -no_splash -exit tests/faults/cut_control_reset.tcl"
-command = "make xprop-sim-netlist SCAN_DB=build/faults/cut_control_reset.odb"
+command = "make xprop-sim-netlist"
 says    = "xprop_sim: FAIL"
+needs   = ["build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb"]
+
+[[fault]]
+name    = "fanout_ninth_load"
+build   = "openroad -no_init -no_splash -exit tests/faults/add_fanout_load.tcl"
+command = "make check-fanout"
+says    = "check_fanout: FAIL"
 needs   = ["build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb"]

@@ -33,5 +33,4 @@ puts "cut_control_reset: RESET_B of [$flop getName] moved from [[$reset_pin getN
 $reset_pin disconnect
 $reset_pin connect $net
 
-file mkdir build/faults
-write_db build/faults/cut_control_reset.odb
+write_db build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb
