@@ -111,6 +111,6 @@ run that covers it.
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
 | 17    | scan_out[7:1] were unknown after reset in    | low      | Each scan_out is gated with scan_mode by | four-state simulation of |
 |       | the functional mode, because each clk chain  |          | the stitch step, so it is 0 in the       | the routed netlists,     |
-|       | ends on a data register without reset, while |          | functional mode as in the RTL.           | frozen and ECO (r11)     |
+|       | ends on a data register without reset, while |          | functional mode as in the RTL.           | frozen and ECO (r13)     |
 |       | the RTL ties scan_out low (netlists of r10). |          |                                          |                          |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+

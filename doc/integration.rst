@@ -200,7 +200,7 @@ arrival for -min. The arrival differs by corner, so there is one file for each
 mode and corner, and each file is right only at its own corner. The files
 source nothing and name only ports and clocks. The build reads every file again
 and requires the setup and hold slack at each port to be within 1 ps of those
-under the mode SDC. For r07 they agreed within 0.1 ps.
+under the mode SDC. For r13 they agreed within 0.1 ps.
 
 The timing models are written by write_timing_model, one corner in each
 session, from the func SDC of that corner without set_driving_cell, because a
@@ -218,8 +218,8 @@ inputs and the clock-to-output delays of the outputs are timed with zero port
 delays, no uncertainty and no derates, and set beside the same figures of the
 flat block with its SPEF at that corner. The build fails if a model cannot be
 read, lacks a port of the netlist or one of these arcs, or differs from the
-flat block by more than 50 ps. For r07 every figure of the models was within
-5 ps of the flat block at all three corners.
+flat block by more than 50 ps. For r13 every figure of the models was within
+6 ps of the flat block at all three corners.
 Some of the slow-corner figures are listed in the table, in ns from the clock
 edge at the clock port. The last column gives the flat block with the 5 % OCV
 derates of sign-off, which the models leave out.
@@ -227,22 +227,22 @@ derates of sign-off, which the models leave out.
 ============== ================ ================ ================ ================
 Port           Arc              Model            Flat             Flat with OCV
 ============== ================ ================ ================ ================
-in_valid       setup            0.875            0.875            0.974
-in_data[0]     setup            -1.252           -1.252           -1.141
-in_data[0]     hold             1.394            1.394            1.506
-in_ready       clock to output  3.032 to 3.140   3.033 to 3.141   2.881 to 3.298
-out_ready      setup            1.090            1.090            1.194
-out_ready      hold             1.183            1.183            1.296
-out_data[0]    clock to output  2.678 to 2.720   2.679 to 2.720   2.545 to 2.857
-apb_psel       setup            1.726            1.726            1.857
-apb_pwdata[0]  hold             0.226            0.226            0.267
-apb_prdata[0]  clock to output  1.216 to 1.222   1.216 to 1.222   1.155 to 1.283
+in_valid       setup            0.992            0.992            1.100
+in_data[0]     setup            -1.000           -1.000           -0.874
+in_data[0]     hold             1.158            1.158            1.284
+in_ready       clock to output  3.038 to 3.133   3.038 to 3.134   2.886 to 3.290
+out_ready      setup            1.196            1.196            1.306
+out_ready      hold             1.428            1.428            1.551
+out_data[0]    clock to output  2.576 to 2.605   2.577 to 2.605   2.448 to 2.735
+apb_psel       setup            1.637            1.637            1.774
+apb_pwdata[0]  hold             0.240            0.240            0.281
+apb_prdata[0]  clock to output  1.243 to 1.251   1.243 to 1.251   1.181 to 1.314
 ============== ================ ================ ================ ================
 
 7.3 Clock insertion
 ===================
 
-The insertion delays of r07 are listed in the table, in ns from the clock pin to
+The insertion delays of r13 are listed in the table, in ns from the clock pin to
 the registers and SRAM clock pins at their active edge. The sink ranges leave
 out the OCV derates and the driver at the clock port, and equal the clock tree
 paths of the models. The falling-edge registers of clk count from the falling
@@ -255,16 +255,36 @@ Corner           clk, rising    clk, falling   clk reference    pclk           p
                  (5,369 sinks)  (564 sinks)    early, late,     (150 sinks)    early, late,
                                                mean                            mean
 ================ ============== ============== ================ ============== ================
-slow_1p08V_125C  1.605 to 2.010 1.823 to 2.022 1.843, 2.037,    0.609 to 0.726 0.763, 0.843,
-                                               1.940                           0.803
-typ_1p20V_25C    1.047 to 1.341 1.195 to 1.356 1.211, 1.338,    0.389 to 0.472 0.489, 0.541,
-                                               1.275                           0.515
-fast_1p32V_m40C  0.741 to 0.960 0.849 to 0.974 0.852, 0.941,    0.274 to 0.327 0.331, 0.366,
-                                               0.897                           0.349
+slow_1p08V_125C  1.679 to 2.132 1.926 to 2.131 1.937, 2.141,    0.635 to 0.718 0.776, 0.858,
+                                               2.039                           0.817
+typ_1p20V_25C    1.108 to 1.446 1.267 to 1.447 1.279, 1.414,    0.410 to 0.462 0.497, 0.549,
+                                               1.347                           0.523
+fast_1p32V_m40C  0.785 to 1.054 0.904 to 1.054 0.908, 1.003,    0.284 to 0.323 0.336, 0.371,
+                                               0.956                           0.354
 ================ ============== ============== ================ ============== ================
 
 The clock report, which judges the 2.7 ns limit, counts the driver at the clock
-port and the derates, and gave 2.199 ns at the slow corner for r07.
+port and the derates, and gave 2.328 ns at the slow corner for r13.
+
+The ECO set of r13 has the insertion delays in the next table, with the
+updated kit. The SoC balances against the set that it uses.
+
+================ ============== ============== ================ ============== ================
+Corner           clk, rising    clk, falling   clk reference    pclk           pclk reference
+                 (5,369 sinks)  (564 sinks)    early, late,     (150 sinks)    early, late,
+                                               mean                            mean
+================ ============== ============== ================ ============== ================
+slow_1p08V_125C  1.715 to 2.092 1.923 to 2.079 1.950, 2.155,    0.640 to 0.723 0.790, 0.873,
+                                               2.053                           0.832
+typ_1p20V_25C    1.138 to 1.402 1.268 to 1.397 1.288, 1.423,    0.413 to 0.468 0.503, 0.556,
+                                               1.356                           0.530
+fast_1p32V_m40C  0.809 to 1.008 0.907 to 1.008 0.914, 1.010,    0.286 to 0.325 0.340, 0.375,
+                                               0.962                           0.358
+================ ============== ============== ================ ============== ================
+
+Its models were within 5 ps of the flat ECO block at every corner, and its
+SDC files matched the mode SDCs within 0.1 ps. The clock report gave 2.358 ns
+of insertion and 0.419 ns of skew at the slow corner.
 
 7.4 Use in the SoC
 ==================

@@ -26,6 +26,10 @@ r08 6c66d4f  sign-off     +0.867     0.00      +0.028    0       0     -        
 r09 08be4a1  sign-off     +0.658     0.00      +0.079    0       0     749,574    r09_closing.rst
 r10 ab0e715  sign-off     +0.658     0.00      +0.079    0       0     749,574    r10_signoff_and_eco.rst
 r10 38fcc7e  ECO sign-off +0.689     0.00      +0.086    0       0     765,730    r10_signoff_and_eco.rst
+r11 375ed11  sign-off     +0.691     0.00      +0.020    0       0     744,290    r11_scan_out_gates.rst
+r12 f7f4090  sign-off     -          -         -         0       -     -          r12_scan_mode_and_write_data.rst
+r13 c109c14  sign-off     +0.656     0.00      +0.041    0       0     744,087    r13_release.rst
+r13 c109c14  ECO sign-off +0.602     0.00      +0.063    0       0     758,998    r13_release.rst
 === ======== ============ ========== ========= ========= ======= ===== ========== ===========================================
 
 For r01 the slack is the flow SDC's, before the scan-enable paths were taken
@@ -34,4 +38,5 @@ violation. r02's figures are those printed by the repair after the stock clock
 tree, at placement parasitics. r05 is the first run of ``make signoff`` from a
 clean checkout; its slack and hold are the sign-off command's, with extracted
 parasitics at every corner. Rows marked ECO sign-off are the kit-update ECO on the frozen database of the
-same run, timed with the updated extraction rules.
+same run, timed with the updated extraction rules. r12 was stopped before the
+sign-off command printed its slack.
