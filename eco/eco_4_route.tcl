@@ -103,11 +103,10 @@ if {![design_is_routed]} {
 # ------------------------------------------------------------------------------
 # Fill and supplies
 # ------------------------------------------------------------------------------
-filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+source $::eco_repository/flow/fill.tcl
 if {[catch {check_placement -verbose} message]} {
     eco_fail "placement: $message"
 }
-source $::eco_repository/flow/supply_connect.tcl
 
 # A net that carries an instance's name makes the written netlist unreadable
 foreach net [$block getNets] {

@@ -109,9 +109,11 @@ export FLOW_SDC               = $(PROJECT_DIR)/constraints/minnow_im_flow.sdc
 # ------------------------------------------------------------------------------
 # Routing and finishing
 # ------------------------------------------------------------------------------
-# Decap cells break the Metal1 spacing rule next to some cells, so the rows are
-# filled with plain fillers only.
-export FILL_CELLS          = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Decaps and fillers are placed by flow/fill.tcl at the end of detailed routing,
+# after the antenna diodes. The stock fill step is left empty because
+# filler_placement does not see the cells that an earlier call placed.
+export FILL_CELLS          =
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/fill.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_global_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 30

@@ -44,10 +44,17 @@ PIN_GROUPS = [
 DENSITY_STEPS = [0.15, 0.35, 0.55, 0.75]
 SHADES        = [0.22, 0.42, 0.62, 0.82, 1.0]
 
+# Decap area over free area of a tile, lower edges of the hatch steps
+DECAP_STEPS   = [0.3, 0.6]
+
 SRAM_FILL  = "#f2f2f2"
 SRAM_FRAME = "#303030"
 CORE_FRAME = "#b0b0b0"
 TEXT       = "#202020"
+DECAP      = "#404040"
+
+# KLayout dither patterns, light hatch and light cross-hatch
+DECAP_HATCHES = [9, 13]
 
 
 def fail(message):
@@ -110,6 +117,7 @@ core = block.getCoreArea()
 unit_patterns = [re.compile(pattern) for _, _, pattern in UNITS]
 srams = []
 cells = []
+decaps = []
 for inst in block.getInsts():
     master = inst.getMaster()
     box = inst.getBBox()
@@ -117,7 +125,12 @@ for inst in block.getInsts():
         srams.append((inst.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
         continue
 
-    # Fillers, tap, decap and antenna cells are left out
+    if "decap" in master.getName():
+        if inst.isPlaced():
+            decaps.append((0, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        continue
+
+    # Fillers, tap and antenna cells are left out
     if master.getType() != "CORE" or re.search(r"fill|decap|tap", master.getName()):
         continue
     if not inst.isPlaced():
@@ -129,6 +142,7 @@ for inst in block.getInsts():
 if not cells:
     fail(f"{arguments.odb} has no placed standard cells")
 cells = numpy.array(cells, dtype=numpy.int64)
+decaps = numpy.array(decaps, dtype=numpy.int64).reshape(-1, 5)
 
 # ------------------------------------------------------------------------------
 # Cell area per tile and unit
@@ -136,26 +150,36 @@ cells = numpy.array(cells, dtype=numpy.int64)
 tile = max(1, round(arguments.tile * dbu))
 columns = -(-(core.xMax() - core.xMin()) // tile)
 rows = -(-(core.yMax() - core.yMin()) // tile)
-area = numpy.zeros((len(UNITS), rows, columns))
 
-# Scan flip-flops are wider than the default tile, so a cell is split over as
-# many tiles as its width and height can reach.
-unit, x0, y0, x1, y1 = (cells[:, index] for index in range(5))
-column = numpy.clip((x0 - core.xMin()) // tile, 0, columns - 1)
-row = numpy.clip((y0 - core.yMin()) // tile, 0, rows - 1)
-column_reach = int((x1 - x0).max() // tile) + 2
-row_reach = int((y1 - y0).max() // tile) + 2
-for column_step in range(column_reach):
-    left_edge = core.xMin() + (column + column_step) * tile
-    width = overlap(x0, x1, left_edge, left_edge + tile)
-    for row_step in range(row_reach):
-        lower_edge = core.yMin() + (row + row_step) * tile
-        height = overlap(y0, y1, lower_edge, lower_edge + tile)
-        numpy.add.at(area,
-                     (unit,
-                      numpy.minimum(row + row_step, rows - 1),
-                      numpy.minimum(column + column_step, columns - 1)),
-                     width * height)
+
+def tile_area(boxes, planes):
+    area = numpy.zeros((planes, rows, columns))
+    if not len(boxes):
+        return area
+
+    # Scan flip-flops are wider than the default tile, so a cell is split over
+    # as many tiles as its width and height can reach.
+    plane, x0, y0, x1, y1 = (boxes[:, index] for index in range(5))
+    column = numpy.clip((x0 - core.xMin()) // tile, 0, columns - 1)
+    row = numpy.clip((y0 - core.yMin()) // tile, 0, rows - 1)
+    column_reach = int((x1 - x0).max() // tile) + 2
+    row_reach = int((y1 - y0).max() // tile) + 2
+    for column_step in range(column_reach):
+        left_edge = core.xMin() + (column + column_step) * tile
+        width = overlap(x0, x1, left_edge, left_edge + tile)
+        for row_step in range(row_reach):
+            lower_edge = core.yMin() + (row + row_step) * tile
+            height = overlap(y0, y1, lower_edge, lower_edge + tile)
+            numpy.add.at(area,
+                         (plane,
+                          numpy.minimum(row + row_step, rows - 1),
+                          numpy.minimum(column + column_step, columns - 1)),
+                         width * height)
+    return area
+
+
+area = tile_area(cells, len(UNITS))
+decap_area = tile_area(decaps, 1)[0]
 
 # Free area is the tile within the core less the SRAMs
 x_low = core.xMin() + numpy.arange(columns) * tile
@@ -170,6 +194,8 @@ total = area.sum(axis=0)
 density = numpy.where(free > 0, total / numpy.maximum(free, 1), 0)
 dominant = area.argmax(axis=0)
 step = numpy.digitize(density, DENSITY_STEPS)
+decap_share = numpy.where(free > 0, decap_area / numpy.maximum(free, 1), 0)
+decap_step = numpy.digitize(decap_share, DECAP_STEPS)
 
 # ------------------------------------------------------------------------------
 # Picture layout
@@ -180,8 +206,8 @@ top = layout.create_cell(block.getName())
 styles = []
 
 
-def layer(fill=None, frame=None, width=1):
-    styles.append((fill, frame, width))
+def layer(fill=None, frame=None, width=1, pattern=0):
+    styles.append((fill, frame, width, pattern))
     return top.shapes(layout.layer(len(styles), 0))
 
 
@@ -207,6 +233,16 @@ for r, c in zip(*numpy.nonzero(total)):
 for (unit_index, shade_index), region in sorted(tiles.items()):
     shade = blend(UNITS[unit_index][1], SHADES[shade_index])
     layer(fill=shade, frame=shade).insert(region.merged())
+
+# Decap hatch over the density tiles, with no outline
+for hatch_index, hatch in enumerate(DECAP_HATCHES, start=1):
+    region = kdb.Region()
+    for r, c in zip(*numpy.nonzero(decap_step == hatch_index)):
+        region.insert(kdb.Box(int(x_low[c]), int(y_low[r]),
+                              int(min(x_low[c] + tile, core.xMax())),
+                              int(min(y_low[r] + tile, core.yMax()))))
+    if not region.is_empty():
+        layer(fill=DECAP, frame=DECAP, width=0, pattern=hatch).insert(region.merged())
 
 # Core and die
 layer(frame=CORE_FRAME).insert(kdb.Box(core.xMin(), core.yMin(), core.xMax(), core.yMax()))
@@ -269,7 +305,9 @@ indent = 6 * (right - left) / arguments.width
 
 title = (f"{block.getName()}   {os.path.basename(arguments.odb)}   "
          f"die {die_width / dbu:,.2f} x {die_height / dbu:,.2f} um   "
-         f"{len(cells):,} standard cells in {tile / dbu:g} um tiles")
+         f"{len(cells):,} standard cells"
+         + (f", {len(decaps):,} decaps" if len(decaps) else "")
+         + f" in {tile / dbu:g} um tiles")
 label(title, left + indent, die.yMax() + 55 * dbu)
 
 
@@ -280,8 +318,8 @@ column_width = (right - left - heading_width) / 5
 def legend_row(y, heading, entries):
     label(heading, left + indent, y)
     x = left + heading_width
-    for caption, fill_colour, frame_colour in entries:
-        layer(fill=fill_colour, frame=frame_colour).insert(
+    for caption, fill_colour, frame_colour, *pattern in entries:
+        layer(fill=fill_colour, frame=frame_colour, pattern=pattern[0] if pattern else 0).insert(
             kdb.Box(round(x), round(y - swatch / 2), round(x + swatch), round(y + swatch / 2)))
         label(caption, x + swatch * 1.5, y)
         x += column_width
@@ -302,6 +340,10 @@ for shade, upper in zip(SHADES, DENSITY_STEPS + [None]):
     density_entries.append((caption, grey, grey))
     lower = upper
 pin_entries = [(caption, colour, colour) for caption, colour, _ in PIN_GROUPS]
+decap_entries = []
+for lower, upper, hatch in zip(DECAP_STEPS, DECAP_STEPS[1:] + [None], DECAP_HATCHES):
+    caption = f"{lower:.0%} to {upper:.0%}" if upper else f"over {lower:.0%}"
+    decap_entries.append((caption, DECAP, DECAP, hatch))
 
 row_y = die.yMin() - margin - line / 2
 legend_row(row_y, "units", unit_entries[:5])
@@ -309,6 +351,9 @@ legend_row(row_y - line, "", unit_entries[5:])
 legend_row(row_y - 2 * line, "density", density_entries)
 legend_row(row_y - 3 * line, "pins", pin_entries)
 bottom = row_y - 3.5 * line
+if len(decaps):
+    legend_row(row_y - 4 * line, "decaps", decap_entries)
+    bottom -= line
 
 # Texts go on the last layer to be drawn over the SRAMs. A text is marked
 # with a dot at its origin unless its layer has no frame width.
@@ -322,14 +367,14 @@ for marker in labels:
 view = klay.LayoutView()
 view.show_layout(layout, False)
 view.clear_layers()
-for number, (fill, frame, width) in enumerate(styles, start=1):
+for number, (fill, frame, width, pattern) in enumerate(styles, start=1):
     properties = klay.LayerProperties()
     properties.source = f"{number}/0@1"
     properties.frame_color = int(frame[1:], 16)
     properties.width = width
     if fill:
         properties.fill_color = int(fill[1:], 16)
-        properties.dither_pattern = 0
+        properties.dither_pattern = pattern
     else:
         properties.dither_pattern = 1
     view.insert_layer(view.end_layers(), properties)
