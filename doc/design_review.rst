@@ -104,10 +104,15 @@ run that covers it.
 |       | tree of about 8,000 loads was never timed.   |          | within one 40 ns shift cycle             |                          |
 |       |                                              |          | (specification, section 7).              |                          |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
-| 16    | The tightest hold paths (+0.024 ns at fast,  | medium   | The flow repairs hold to 0.1 ns, and the | slack check of r09 and   |
-|       | r07) ran through sg13g2_buf_1 port buffers,  |          | ECO replaces cells before it repairs     | of the ECO database      |
-|       | which the kit update replaces with faster    |          | hold.                                    |                          |
-|       | cells.                                       |          |                                          |                          |
+| 16    | The tightest hold paths (+0.024 ns at fast,  | medium   | The flow repairs hold to 0.1 ns on       | slack check of r09 and   |
+|       | r07) ran through sg13g2_buf_1 port buffers,  |          | global-route estimates with the sign-off | of the ECO database,     |
+|       | which the kit update replaces with faster    |          | derates, and the ECO replaces cells      | hold margin of the r13   |
+|       | cells.                                       |          | before it repairs hold. The margin holds | run record               |
+|       |                                              |          | only on the endpoints repaired (at least |                          |
+|       |                                              |          | +0.094 ns in r13). Extraction of the     |                          |
+|       |                                              |          | clock branches takes up to 0.11 ns from  |                          |
+|       |                                              |          | the others, mostly on one trunk wire, so |                          |
+|       |                                              |          | r13 keeps +0.041 ns at fast.             |                          |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
 | 17    | scan_out[7:1] were unknown after reset in    | low      | Each scan_out is gated with scan_mode by | four-state simulation of |
 |       | the functional mode, because each clk chain  |          | the stitch step, so it is 0 in the       | the routed netlists,     |

@@ -310,6 +310,53 @@ Power          VDD and VSS are joined from TopMetal2 onto the TopMetal1 straps
                TopMetal2 is free over the whole block
 ============== ================================================================
 
+7.5 Metal fill and density
+==========================
+
+The block is handed over without metal fill, and the kit's density rules were
+not run on it (the r13 sign-off DRC notes that density was not checked). Fill
+is left to the SoC because the rules judge the whole die and every window of
+800 x 800 um stepped by 400 um. The block's 5.34 mm2 is only part of the die,
+and the windows at its edges take in its neighbours. The SoC must fill over
+the block on Metal1 to Metal5 and TopMetal1, as on the rest of the die, and run
+the density rules on the merged layout. The kit's density rule deck also
+checks Activ and GatPoly, whose fill is the SoC's as well.
+
+The limits of the deck are listed in the table, as given in the SG13G2 Layout
+Rules, sections 5.6, 5.9, 5.16 to 5.18, 5.22 and 5.25. The last column is the
+drawn area of each layer over the block's outline in the r13 GDS, measured
+with KLayout. Without fill the block is below every whole-die minimum except
+that of GatPoly.
+
+================ ============== ================ ================= =========
+Layer            Whole die      Any 800 x 800 um Rules             Block,
+                                window                             r13
+================ ============== ================ ================= =========
+Activ            35 to 55 %     25 to 65 %       AFil.g to AFil.g3 31.7 %
+GatPoly          at least 15 %  none             GFil.g            25.6 %
+Metal1           35 to 60 %     25 to 75 %       M1.j, M1.k,       26.0 %
+                                                 MFil.h, MFil.k
+Metal2           35 to 60 %     25 to 75 %       Mn.j, Mn.k,       18.1 %
+                                                 MFil.h, MFil.k
+Metal3           as Metal2      as Metal2        as Metal2         21.6 %
+Metal4           as Metal2      as Metal2        as Metal2         21.8 %
+Metal5           as Metal2      as Metal2        as Metal2         16.3 %
+TopMetal1        25 to 70 %     none             TM1.c, TM1.d      8.7 %
+TopMetal2        25 to 70 %     none             TM2.c, TM2.d      0 %
+================ ============== ================ ================= =========
+
+The eight SRAMs are the kit's macros and are black boxes to the block's DRC
+and LVS. Their abstracts obstruct Metal1 to Metal4, so no fill may be placed on
+those layers inside their outlines. TopMetal1 fill keeps 3 um from the VDD and
+VSS straps (TM1Fil.c, section 5.23), which are the block's pins.
+
+The rules ask for no keep-out over the clock nets. The block was extracted
+without fill, however, so none of its timing figures carries fill capacitance.
+That capacitance was not measured, and no margin of the block is set aside for
+it. Fill beside the clock nets moves the skew between clock branches, on which
+the hold slack of +0.041 ns at the fast corner (r13) depends, so the SoC must
+extract the block with its fill and time it again.
+
 -----------------
 8 Kit update
 -----------------
