@@ -693,6 +693,49 @@ TopMetal1 pins to the supply pins of the cells and SRAMs with the activity of
 the workload run. This is the block's share. The SoC's drop to the TopMetal1
 pins adds to it and is budgeted separately.
 
+11.1 Decoupling capacitance
+===========================
+
+Every row gap that takes a decap cell holds one (sg13g2_decap_8 first, then
+sg13g2_decap_4), and the rest of the gaps hold plain fillers. A decap cell is
+an NMOS and a PMOS transistor in inversion, each with its gate on one supply
+and its source, drain and body on the other, so its capacitance is that of the
+gate oxide over the gate area. The figures from the kit are listed in the
+following table.
+
+============================= ========================= =========================================
+Quantity                      Value                     Source
+============================= ========================= =========================================
+Gate oxide, NMOS (TGOXPW)     2.65 nm                   SG13G2 Process Specification, section
+                                                        2.16, target value
+Gate oxide, PMOS (TGOXNW)     2.45 nm                   as above
+sg13g2_decap_4 gates          NMOS 0.42 x 1.0 um,       standard-cell library, CDL netlist of
+                              PMOS 1.0 x 1.0 um         the cell
+sg13g2_decap_8 gates          NMOS 0.84 x 1.0 um,       as above
+                              PMOS 2.0 x 1.0 um
+sg13g2_decap_4 leakage        0.099, 0.396, 1.469 nW    standard-cell Liberty, slow, typical
+                                                        and fast corners
+sg13g2_decap_8 leakage        0.197, 0.791, 2.937 nW    as above
+============================= ========================= =========================================
+
+With 3.9 as the relative permittivity of the oxide, the oxide capacitance is
+13.0 fF/um2 for the NMOS and 14.1 fF/um2 for the PMOS. An sg13g2_decap_4 then
+gives 19.6 fF and an sg13g2_decap_8 39.1 fF. These are upper bounds, because
+the depletion of the gate and the depth of the inversion layer make the
+effective oxide thicker, and the overlap and junction capacitances are left
+out.
+
+The bench workload takes 71.86 mW at the typical corner (r13), of which
+71.84 mW is dynamic. At 1.2 V and 100 MHz the block draws 599 pC from the
+supply in each clk cycle, the charge of 499 pF switched over the full supply.
+r15 placed 170,309 sg13g2_decap_8 and 8,389 sg13g2_decap_4 cells, which
+give 6.83 nF, 13.7 times the switched capacitance. If the charge of a whole
+cycle came from the decaps alone, the supply would fall by 88 mV, 7.3 % of
+1.2 V. The cells that do not switch, the SRAMs' own capacitance and the grid
+lower that figure further. The decaps add 0.138 mW of leakage at the typical
+corner (0.2 % of the block's power), 0.034 mW at the slow corner and
+0.513 mW at the fast corner.
+
 ------------------------
 12 Kit update and ECO
 ------------------------
