@@ -728,7 +728,7 @@ out.
 The bench workload takes 71.86 mW at the typical corner (r13), of which
 71.84 mW is dynamic. At 1.2 V and 100 MHz the block draws 599 pC from the
 supply in each clk cycle, the charge of 499 pF switched over the full supply.
-r15 placed 170,309 sg13g2_decap_8 and 8,389 sg13g2_decap_4 cells, which
+r16 placed 170,309 sg13g2_decap_8 and 8,389 sg13g2_decap_4 cells, which
 give 6.83 nF, 13.7 times the switched capacitance. If the charge of a whole
 cycle came from the decaps alone, the supply would fall by 88 mV, 7.3 % of
 1.2 V. The cells that do not switch, the SRAMs' own capacitance and the grid
