@@ -159,8 +159,9 @@ minnow_im.lef                abstract with outline, pins and obstructions
 minnow_im_CORNER.lib         timing model of the func mode at slow_1p08V_125C,
                              typ_1p20V_25C and fast_1p32V_m40C
 minnow_im.v                  gate-level netlist with scan, without fillers
+                             and decaps
 minnow_im_pg.v               the same netlist with VDD and VSS and with the
-                             fillers, for LVS
+                             fillers and decaps, for LVS
 minnow_im.spef               extracted parasitics, valid at all three corners
 minnow_im_MODE_CORNER.sdc    constraints of the func and shift modes at each
                              corner
@@ -200,7 +201,7 @@ arrival for -min. The arrival differs by corner, so there is one file for each
 mode and corner, and each file is right only at its own corner. The files
 source nothing and name only ports and clocks. The build reads every file again
 and requires the setup and hold slack at each port to be within 1 ps of those
-under the mode SDC. For r13 they agreed within 0.1 ps.
+under the mode SDC. For r17 they agreed within 0.1 ps.
 
 The timing models are written by write_timing_model, one corner in each
 session, from the func SDC of that corner without set_driving_cell, because a
@@ -218,7 +219,7 @@ inputs and the clock-to-output delays of the outputs are timed with zero port
 delays, no uncertainty and no derates, and set beside the same figures of the
 flat block with its SPEF at that corner. The build fails if a model cannot be
 read, lacks a port of the netlist or one of these arcs, or differs from the
-flat block by more than 50 ps. For r13 every figure of the models was within
+flat block by more than 50 ps. For r17 every figure of the models was within
 6 ps of the flat block at all three corners.
 Some of the slow-corner figures are listed in the table, in ns from the clock
 edge at the clock port. The last column gives the flat block with the 5 % OCV
@@ -242,7 +243,7 @@ apb_prdata[0]  clock to output  1.243 to 1.251   1.243 to 1.251   1.181 to 1.314
 7.3 Clock insertion
 ===================
 
-The insertion delays of r13 are listed in the table, in ns from the clock pin to
+The insertion delays of r17 are listed in the table, in ns from the clock pin to
 the registers and SRAM clock pins at their active edge. The sink ranges leave
 out the OCV derates and the driver at the clock port, and equal the clock tree
 paths of the models. The falling-edge registers of clk count from the falling
@@ -264,9 +265,9 @@ fast_1p32V_m40C  0.785 to 1.054 0.904 to 1.054 0.908, 1.003,    0.284 to 0.323 0
 ================ ============== ============== ================ ============== ================
 
 The clock report, which judges the 2.7 ns limit, counts the driver at the clock
-port and the derates, and gave 2.328 ns at the slow corner for r13.
+port and the derates, and gave 2.328 ns at the slow corner for r17.
 
-The ECO set of r13 has the insertion delays in the next table, with the
+The ECO set of r17 has the insertion delays in the next table, with the
 updated kit. The SoC balances against the set that it uses.
 
 ================ ============== ============== ================ ============== ================
@@ -308,13 +309,16 @@ Port budgets   as in section 4, which the SDC of each corner holds as plain
 Power          VDD and VSS are joined from TopMetal2 onto the TopMetal1 straps
                (4 um wide, 90 um apart for each net, the two nets alternating).
                TopMetal2 is free over the whole block
+Decoupling     the block holds 6.83 nF of decap cells in its rows (6.78 nF
+               after the ECO), derived in section 11.1 of the specification.
+               Any decoupling that the SoC needs beyond it is its own
 ============== ================================================================
 
 7.5 Metal fill and density
 ==========================
 
 The block is handed over without metal fill, and the kit's density rules were
-not run on it (the r13 sign-off DRC notes that density was not checked). Fill
+not run on it (the sign-off DRC notes that density was not checked). Fill
 is left to the SoC because the rules judge the whole die and every window of
 800 x 800 um stepped by 400 um. The block's 5.34 mm2 is only part of the die,
 and the windows at its edges take in its neighbours. The SoC must fill over
@@ -324,17 +328,17 @@ checks Activ and GatPoly, whose fill is the SoC's as well.
 
 The limits of the deck are listed in the table, as given in the SG13G2 Layout
 Rules, sections 5.6, 5.9, 5.16 to 5.18, 5.22 and 5.25. The last column is the
-drawn area of each layer over the block's outline in the r13 GDS, measured
-with KLayout. Without fill the block is below every whole-die minimum except
-that of GatPoly.
+drawn area of each layer over the block's outline in the GDS of r17, decaps
+included, measured with KLayout. Without fill the block meets the whole-die
+minimum on Activ, GatPoly and Metal1 only.
 
 ================ ============== ================ ================= =========
 Layer            Whole die      Any 800 x 800 um Rules             Block,
-                                window                             r13
+                                window                             r17
 ================ ============== ================ ================= =========
-Activ            35 to 55 %     25 to 65 %       AFil.g to AFil.g3 31.7 %
-GatPoly          at least 15 %  none             GFil.g            25.6 %
-Metal1           35 to 60 %     25 to 75 %       M1.j, M1.k,       26.0 %
+Activ            35 to 55 %     25 to 65 %       AFil.g to AFil.g3 37.2 %
+GatPoly          at least 15 %  none             GFil.g            27.2 %
+Metal1           35 to 60 %     25 to 75 %       M1.j, M1.k,       40.1 %
                                                  MFil.h, MFil.k
 Metal2           35 to 60 %     25 to 75 %       Mn.j, Mn.k,       18.1 %
                                                  MFil.h, MFil.k
@@ -354,7 +358,7 @@ The rules ask for no keep-out over the clock nets. The block was extracted
 without fill, however, so none of its timing figures carries fill capacitance.
 That capacitance was not measured, and no margin of the block is set aside for
 it. Fill beside the clock nets moves the skew between clock branches, on which
-the hold slack of +0.041 ns at the fast corner (r13) depends, so the SoC must
+the hold slack of +0.041 ns at the fast corner (r17) depends, so the SoC must
 extract the block with its fill and time it again.
 
 -----------------

@@ -30,6 +30,12 @@ r11 375ed11  sign-off     +0.691     0.00      +0.020    0       0     744,290  
 r12 f7f4090  sign-off     -          -         -         0       -     -          r12_scan_mode_and_write_data.rst
 r13 c109c14  sign-off     +0.656     0.00      +0.041    0       0     744,087    r13_release.rst
 r13 c109c14  ECO sign-off +0.602     0.00      +0.063    0       0     758,998    r13_release.rst
+r14 c109c14  fill, GDS    -          -         -         0       0     744,087    r14_decap_fill.rst
+r15 c109c14  ECO route    -          -         -         -       2,636 -          r15_eco_held_route.rst
+r16 47e4fe8  sign-off     +0.656     0.00      +0.041    0       0     744,087    r16_decap_signoff.rst
+r16 47e4fe8  ECO route    +0.602     0.00      +0.063    0       -     -          r16_decap_signoff.rst
+r17 4edea27  sign-off     +0.656     0.00      +0.041    0       0     744,087    r17_release.rst
+r17 4edea27  ECO sign-off +0.602     0.00      +0.063    0       0     758,998    r17_release.rst
 === ======== ============ ========== ========= ========= ======= ===== ========== ===========================================
 
 For r01 the slack is the flow SDC's, before the scan-enable paths were taken
@@ -39,4 +45,8 @@ tree, at placement parasitics. r05 is the first run of ``make signoff`` from a
 clean checkout; its slack and hold are the sign-off command's, with extracted
 parasitics at every corner. Rows marked ECO sign-off are the kit-update ECO on the frozen database of the
 same run, timed with the updated extraction rules. r12 was stopped before the
-sign-off command printed its slack.
+sign-off command printed its slack. r14 filled r13's routed database again
+with decaps, and r15 routed a copy of r13's ECO database with the untouched
+wires held, so neither was timed; r15's DRC column is the router's count when
+it was stopped. The ECO row of r16 gives the ECO's own report, because its
+sign-off was stopped by the out-of-memory killer.

@@ -21,13 +21,13 @@ routing,lvs``. Nothing else of r13 changed.
 The fill placed 170,309 sg13g2_decap_8 and 8,389 sg13g2_decap_4 cells, and
 no rule broke:
 
-====================== ======================= =========
-Check                  Items                   Time
-====================== ======================= =========
-drc (extra rules)      3 of 3 passed, 0 markers 2,085 s
-routing                6 of 6 passed           1,247 s
-lvs                    10 of 10 passed         719 s
-====================== ======================= =========
+====================== ========================= =========
+Check                  Items                     Time
+====================== ========================= =========
+drc (extra rules)      3 of 3 passed, 0 markers  2,085 s
+routing                6 of 6 passed             1,247 s
+lvs                    10 of 10 passed           719 s
+====================== ========================= =========
 
 The sign-off lines read::
 

@@ -8,7 +8,7 @@ minnow_im,exceptions,10
 minnow_im,hold_slack_ns,0.04105
 minnow_im,max_delays_ns,10
 minnow_im,period_ns,10
-minnow_im,power_mw,71.8582
+minnow_im,power_mw,71.9963
 minnow_im,setup_slack_ns,0.655561
 minnow_im,synth_cells,32606
 minnow_im,timed_endpoints,31823
@@ -22,7 +22,7 @@ minnow_im_eco,exceptions,10
 minnow_im_eco,hold_slack_ns,0.062548
 minnow_im_eco,max_delays_ns,10
 minnow_im_eco,period_ns,10
-minnow_im_eco,power_mw,73.1261
+minnow_im_eco,power_mw,73.2631
 minnow_im_eco,setup_slack_ns,0.602238
 minnow_im_eco,synth_cells,32606
 minnow_im_eco,timed_endpoints,31823

@@ -8,36 +8,56 @@ a 32-entry insertion sorter, and rescales the samples of rows raised by
 interference before passing the cells to detection in Doppler-row order. It
 is hardened flat on IHP SG13G2 at 100 MHz.
 
-![Routed layout of r13: SRAMs outlined in grey at west and east, standard cells shaded by unit and density, pin groups on the edges](doc/layout.png)
+![Routed layout of r17: SRAMs outlined in grey at west and east, standard cells shaded by unit and density, decap cells hatched, pin groups on the edges](doc/layout.png)
 
-**Release 1.0.** Both the frozen design and its kit-update ECO are signed off.
-Run r13, one `make signoff` from a clean checkout of commit c109c14, gave
-SIGNOFF PASS for minnow_im (30 checks, func and shift, DRC with the extra
-rules, LVS and antennas included) and for minnow_im_eco (31 checks, with the
-updated LEF and extraction rules and the frozen table), and every project
-check passed on both databases. The RTL is frozen, with the core outline
-2,805.12 x 1,867.32 um (die 2,825.28 x 1,890.00 um). Nothing stands in
-`signoff/pending`. The weaknesses that remain are listed below.
+**Release 1.1.** Both the frozen design and its kit-update ECO are signed off,
+now with decap cells in every row gap that takes one. Run r17, one `make
+signoff` from a clean checkout of commit 4edea27, gave SIGNOFF PASS for
+minnow_im (30 checks, func and shift, DRC with the extra rules, LVS and
+antennas included) and for minnow_im_eco (31 checks, with the updated LEF and
+extraction rules and the frozen table), and every project check passed on
+both databases. The RTL is frozen, with the core outline 2,805.12 x 1,867.32
+um (die 2,825.28 x 1,890.00 um). The release commit adds only records and
+documents to 4edea27. Nothing stands in `signoff/pending`. The weaknesses
+that remain are listed below.
+
+Changes since release 1.0 (r13):
+
+- The frozen design holds 170,309 sg13g2_decap_8 and 8,389 sg13g2_decap_4
+  cells, 6.83 nF (specification, section 11.1), placed by `flow/fill.tcl` at
+  the end of detailed routing. The script keeps a plain filler between a decap
+  and any master whose Metal1 lies too near its edge; the kit has none (r14).
+  The ECO takes fill and decaps out before it legalizes and places them again
+  with the same script, keeping 6.78 nF.
+- The claim that decaps break the Metal1 spacing rule was tested and found
+  groundless: decaps on r13's routing passed drc, routing and lvs (r14).
+- An ECO route that keeps every untouched wire was tried and stalls on pins
+  of changed cells under held wires (r15), so the ECO still routes every net.
+- The integration notes give the density limits and what the SoC must fill,
+  and the r17 record shows where the flow's hold margin goes.
+- The layout picture hatches the tiles that hold decaps.
 
 ## Targets and results
 
 Each figure names the run that gave it (records in `runs/`). Both columns come
-from run r13, one `make signoff` from a clean checkout of commit c109c14: the
+from run r17, one `make signoff` from a clean checkout of commit 4edea27: the
 frozen design with the kit as installed, and the kit-update ECO on that
 database with the updated LEF and extraction rules.
 
-| Target | Required | Frozen design (r13) | ECO (r13) |
+| Target | Required | Frozen design (r17) | ECO (r17) |
 |---|---|---|---|
-| Setup, slow corner | no violation | func +0.656 ns, shift +1.778 ns | func +0.602 ns, shift +2.706 ns (ECO report) |
+| Setup, slow corner | no violation | func +0.656 ns, shift +1.778 ns | func +0.602 ns, shift +2.709 ns |
 | Hold, every corner and mode | no violation | +0.041 ns (fast) | +0.063 ns (fast) |
 | Setup and hold uncertainty | 0.3 ns, 0.05 ns | in the SDC; sdc check passes | sdc check passes |
 | Port budgets | in 4.0 ns, out 5.0 ns, APB 11 ns | sdc and constrained pass | sdc and constrained pass |
 | clk insertion at slow | at most 2.7 ns (aim 2.5 ns) | 2.328 ns | 2.358 ns |
 | clk skew at slow | at most 0.6 ns | 0.476 ns | 0.419 ns |
 | Starting utilization, aspect | 52%, 1.5:1 | 52.0%, 1.502 (die 5,339,780 um2) | outline unchanged (frozen check) |
-| Static IR drop, VDD and VSS | at most 2% | 0.126% and 0.068% at 71.9 mW | 0.124% at 73.1 mW (VDD) |
+| Static IR drop, VDD | at most 2% | 0.102% at 72.0 mW | 0.114% at 73.3 mW |
+| Static IR drop, VSS | at most 2% | 0.070% at 72.0 mW | 0.064% at 73.3 mW |
 | Segment throughput | at most 4,500 cycles | 4,172 cycles (bench workload) | 4,172 cycles |
 | Placed cells | about 31,000 | 32,606 synthesized, 30,693 logic cells, 40,274 placed | 40,648 placed |
+| Decoupling | not set | 178,698 decaps, 6.83 nF | 177,468 decaps, 6.78 nF |
 | Slew, capacitance, fanout, port buffers | Liberty and kit limits | no miss | no miss |
 | DRC (with the extra rules), LVS, antennas | clean | clean | clean |
 | Scan chains | eight, chain 0 pclk, 1 to 7 within 5% | 150 and 846 to 847 flops; shift simulation passes | shift simulation passes |
@@ -46,7 +66,9 @@ database with the updated LEF and extraction rules.
 
 The locked limits give 62,000 as the planned cell count, twice the
 requirements' 31,000; the size check passes against it, and the count is
-compared with 31,000 here.
+compared with 31,000 here. Placed cells and cell area leave out fillers and
+decaps, while the power includes the decaps' leakage (0.138 mW at the
+typical corner in the frozen design, section 11.1 of the specification).
 
 ## Own checks
 
@@ -56,7 +78,7 @@ database and on the ECO database. Each was seen to fail on a planted fault
 (`[[fault]]` entries in `signoff/minnow_im.toml` and
 `signoff/minnow_im_eco.toml`).
 
-| Check | Script | Frozen (r13) | ECO (r13) |
+| Check | Script | Frozen (r17) | ECO (r17) |
 |---|---|---|---|
 | Scan shift through every chain of the routed netlist | `scripts/scan_shift_sim.sh` | pass | pass |
 | Four-state reset simulation in Icarus, no unknown control output, on the RTL and on the routed netlist | `scripts/xprop_sim.sh` | pass (RTL and netlist) | pass (netlist) |
@@ -88,11 +110,12 @@ project's own is needed.
   third captures the same held word again. No test can catch them; the bars
   allow for them.
 - The ECO routes every signal net again, not only the nets whose pins changed
-  or moved. A detailed route in a new session beside the existing wires left
-  292,932 violations after its first pass and stopped on DRT-1010 at the SRAM
-  pins, so the ECO keeps placement, pins and outline but not the frozen
-  wiring. The ECO's setup slack at slow went from +0.640 ns before routing
-  to +0.602 ns after it (r13).
+  or moved, and keeps placement, pins and outline but only part of the frozen
+  wiring. In r15 the untouched nets were held exactly as frozen and the
+  touched ones routed alone. The route stalled at 2,636 Metal2 violations
+  after six passes, because 1,030 Metal1 pins of resized or moved cells lie
+  under held Metal2 wires of 609 untouched nets, which only a reroute of
+  those nets can clear. That reroute was not tried.
 - The flow never buffers scan_mode, because it is a case-analysis constant
   there. Its net reaches the SRAM disable gates at both columns and the
   scan_out gates at the south edge, and its slew is checked only by the
@@ -103,8 +126,13 @@ project's own is needed.
   sign-off command and check_fanout.tcl catch any other case.
 - Figures at the fast and slow corners rest on the kit's SRAM Liberty views,
   which are compiler views, not characterization of this layout.
-- The DRC of the sign-off command ran without the kit's density rules; the
-  block is handed over without metal fill.
+- The DRC of the sign-off command ran without the kit's density rules, and
+  the block is handed over without metal fill. The integration notes
+  (section 7.5) give the limits and what the SoC must fill.
+- The flow repairs hold to 0.1 ns on global-route estimates, but extraction
+  of two clock branches took up to 0.107 ns from endpoints that the repair did
+  not touch, so the block keeps +0.041 ns at the fast corner (r17 record,
+  section on the hold margin).
 
 ## Use
 
