@@ -26,9 +26,11 @@ script after its route. The layout picture hatches the tiles that hold decaps.
 
 From the sign-off command::
 
+    PASS  antenna      1 of 1 items passed, 68 s
     PASS  electrical   19 of 19 items passed, 122 s
     PASS  slack        36 of 36 items passed, 127 s
     PASS  lvs          10 of 10 items passed, 1593 s
+    PASS  routing      6 of 6 items passed, 2228 s
     PASS  drc          3 of 3 items passed, 3205 s
     PASS  faults       6 of 6 items passed, 100 s
     figures: bench_segment_cycles=4172 synth_cells=32606 die_area_um2=5.3398e+06 core_area_um2=5.2381e+06 cell_area_um2=7.4409e+05 wire_length_um=3.4108e+06 power_mw=71.996 period_ns=10 setup_slack_ns=0.65556 hold_slack_ns=0.04105 timed_endpoints=31823 exceptions=10 excepted_endpoints=618 max_delays_ns=10
@@ -118,10 +120,12 @@ Static IR drop, VSS              0.070 %            0.064 %
 
 From the sign-off command (signoff/minnow_im_eco.toml)::
 
+    PASS  antenna      1 of 1 items passed, 56 s
     PASS  electrical   19 of 19 items passed, 119 s
     PASS  slack        36 of 36 items passed, 123 s
     PASS  frozen       4 of 4 items passed, 213 s
     PASS  lvs          10 of 10 items passed, 910 s
+    PASS  routing      7 of 7 items passed, 1264 s
     PASS  drc          3 of 3 items passed, 2298 s
     PASS  faults       3 of 3 items passed, 18 s
     figures: bench_segment_cycles=4172 synth_cells=32606 die_area_um2=5.3398e+06 core_area_um2=5.2381e+06 cell_area_um2=7.59e+05 wire_length_um=3.4182e+06 power_mw=73.263 period_ns=10 setup_slack_ns=0.60224 hold_slack_ns=0.062548 timed_endpoints=31823 exceptions=10 excepted_endpoints=618 max_delays_ns=10
@@ -162,10 +166,10 @@ integration notes, section 7.
 The flow repairs hold to 0.1 ns in the global-route stage, and the sign-off of
 r13 and r17 gives +0.041 ns at the fast corner, on the scan hop from
 u_out_buffer/spare_data[78] to the SCD pin of
-u_excise/rescale_block[2].rescale_unit/result[14]. r17 differs from r13 only by the decaps placed after routing, so the
-analysis ran on r13's databases. That path and every hold
-endpoint of r13 were timed at the fast corner in four views, by OpenROAD
-scripts kept outside the repository:
+u_excise/rescale_block[2].rescale_unit/result[14]. r17 differs from r13 only
+by the decaps placed after routing, so the analysis ran on r13's databases.
+That path and every hold endpoint of r13 were timed at the fast corner in four
+views, by OpenROAD scripts kept outside the repository:
 
 - Repair: the global-route stage of r13 run again from 4_cts.odb with the
   commands of its log, and timed right after repair_timing. It found the same
