@@ -46,6 +46,7 @@ include flow/flow.mk
 include flow/checks.mk
 include eco/kit.mk
 include eco/eco.mk
+include eco/release.mk
 include flow/views.mk
 
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
@@ -54,8 +55,9 @@ PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 # CI: function checks, flow through global placement, early sign-off
 # -----------------------------------------------------------------------------
 
-ci: model-test check-vectors
+ci: model-test check-vectors release-1.2-model-test release-1.2-check-vectors
 	$(SIGNOFF) run signoff/minnow_im.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/minnow_im_metal.toml --only design,bench,coverage,mutants
 	$(MAKE) place check-place
 	$(SIGNOFF) run signoff/minnow_im.toml --early $(PLACED_ODB)
 

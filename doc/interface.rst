@@ -286,3 +286,70 @@ W and E on one cube address        E reads the old cell at least one cycle befor
                                    the next segment's cell, so the output always carries
                                    the cell of its own segment.
 ================================== ==========================================================
+
+----------------------------------
+11 Release 1.2: excision control
+----------------------------------
+
+Release 1.2 adds the register CONTROL, whose bit EXCISE turns the rescaling
+off while the rows are still judged and counted. This function exists only in
+the metal-only ECO design (minnow_im_metal). The frozen design (minnow_im) and
+the kit-update ECO (minnow_im_eco) keep the release 1.1 function of sections 1
+to 10, in which address 0x18 is unused and answers with apb_pslverr.
+
+11.1 CONTROL register
+=====================
+
+The register is given in the table in the form of section 4.
+
+======= ============== ====== ======= ====== ==============================================
+Address Name           Access Bits    Reset  Meaning
+======= ============== ====== ======= ====== ==============================================
+0x18    CONTROL        RW     [0]     1      EXCISE. 1: samples of raised rows are
+                                             rescaled. 0: every cell leaves unchanged
+======= ============== ====== ======= ====== ==============================================
+
+Bits [31:1] read 0, and writes to them are ignored. Neither a read nor a write
+of 0x18 sets apb_pslverr. The register port of minnow_im_metal therefore has
+seven addresses, and apb_pslverr (section 7) is 1 for every other address.
+apb_paddr is decoded on all eight bits, so 0x19 to 0x1B, 0x1C and the addresses
+that differ from 0x18 only in apb_paddr[7:5] still err and never reach
+CONTROL. A write to CONTROL is not a commit and leaves COMMIT unchanged.
+
+11.2 EXCISE as a setting
+========================
+
+EXCISE is a fifth setting beside K, RAISE_MARGIN, TARGET_MARGIN and REF_FLOOR.
+It is staged, CONTROL reads back the staged value, and presetn sets it to 1. A
+write of 1 to COMMIT sends it to clk together with the other four as one set.
+Every rule of sections 5 and 10 holds for the five settings as it holds for
+the four. A segment is judged, rescaled and counted with one set, EXCISE
+included, and a set never changes EXCISE for part of a segment. After rst_n
+the last committed set is sent again with its own EXCISE, even when another
+value has been staged since. The automatic commit after presetn sends
+EXCISE = 1 with the other reset values.
+
+For checking, a set that arrives in clk after input position 128 of segment n
+has been accepted is never used for segment n - 1. By then the cells of n - 1
+are leaving the cube memory (section 10, W and E on one cube address), so that
+segment has already started with its set. Together with the rule of section 5
+this fixes the set of every segment apart from one whose input position 4,032
+is accepted within a few clk cycles of the set's arrival.
+
+11.3 Segments with EXCISE = 0
+=============================
+
+With EXCISE = 1 in the set that a segment uses, the block behaves exactly as in
+release 1.1. With EXCISE = 0, every row of the segment is judged and every flag
+is found as with EXCISE = 1, and COUNTS gives the same raised_rows and
+flagged_samples. Every cell of the segment leaves with its 128 data bits as
+they arrived and with out_flag = 0, so flagged_samples then counts flags that
+out_flag does not show. The cells still leave in Doppler-row order, the input
+cell at position p = r * 64 + d at output position q = d * 64 + r.
+
+Latency, throughput and the stream handshakes of section 3 do not change. The
+segment time in steady state is the same as with EXCISE = 1 (section 9, at
+most 4,500 clk cycles). The first output of a segment that enters an empty
+block follows its first input by the same number of clk cycles as with
+EXCISE = 1, within the three cycles that the excision stream may wait for the
+slot of the statistics stream (specification, section 4.3).

@@ -30,13 +30,17 @@ VIEWS_SDCS     = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS)
 VIEWS_SCRIPTS  = flow/views/load.tcl
 VIEWS_FAIL     = { tail -20 $(VIEWS_WORK)/$(1).log; echo "views: FAIL $(1), see $(VIEWS_WORK)/$(1).log"; exit 1; }
 
-.PHONY: views views-eco
+.PHONY: views views-eco views-metal
 
 views: $(VIEWS_OUT)/minnow_im.gds $(VIEWS_LEF) $(VIEWS_VERILOG) $(VIEWS_SDCS) $(VIEWS_OUT)/compare.rpt
 
 views-eco:
 	$(MAKE) --no-print-directory views VIEWS_ODB=$(ECO_VIEWS_ODB) VIEWS_GDS=$(ECO_VIEWS_GDS) \
 	    VIEWS_RULES=$(ECO_VIEWS_RULES) VIEWS_OUT=$(BUILD)/views/eco
+
+views-metal:
+	$(MAKE) --no-print-directory views VIEWS_ODB=$(BUILD)/metal/metal_final.odb VIEWS_GDS=$(BUILD)/metal/metal_final.gds \
+	    VIEWS_RULES=$(ECO_VIEWS_RULES) VIEWS_OUT=$(BUILD)/views/metal
 
 # ------------------------------------------------------------------------------
 # Layout, abstract and netlists
