@@ -119,3 +119,73 @@ run that covers it.
 |       | ends on a data register without reset, while |          | functional mode as in the RTL.           | frozen and ECO (r13)     |
 |       | the RTL ties scan_out low (netlists of r10). |          |                                          |                          |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+
+---------------------------------------
+2 Spare cells and the metal-only ECO
+---------------------------------------
+
+The plan for release 1.2 (spare cells in the base layout, and the CONTROL
+register added by a metal-only ECO on the kit-update database) was checked in
+the same way, across normal operation, limits, mode changes and budgets. Rows
+S1 to S5 are its findings. Rows S6 to S11 are the other hazards of the change,
+each with the test or run that answers it.
+
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| No.   | Failing case                                 | Severity | Fix                                      | Covered by               |
++=======+==============================================+==========+==========================================+==========================+
+| S1    | Spare scan flip-flops made dont_touch after  | high     | Only spare gates and their tie cells are | CTS log of the base      |
+|       | global placement stop clock tree synthesis   |          | dont_touch. Spare flip-flops stay free   | flow, spare check on the |
+|       | (ODB-0370), so the base never reaches        |          | and are kept by their scan chain loads.  | final databases          |
+|       | routing.                                     |          |                                          |                          |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| S2    | Spares made before the stitch lose every     | high     | Spares are made before the stitch, are   | spare check (every kind  |
+|       | buffer and inverter to its sweep of unloaded |          | stitched like every flip-flop, and are   | in every cluster), scan  |
+|       | buffers; spares made after it leave the      |          | exempt from the sweep.                   | shift simulation through |
+|       | spare flip-flops out of the chains.          |          |                                          | the spare flip-flops     |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| S3    | The flag change pulls the gain cone          | high     | The patch is a scripted netlist change   | frozen (base_layers) and |
+|       | (subtract, antilog table, shifter) into a    |          | in spare kinds on the kit-update         | equiv of minnow_im_metal |
+|       | resynthesised netlist. No base gate matches, |          | database. The RTL gates the flag after   |                          |
+|       | so hundreds of cells of kinds without a      |          | stage 3, where it selects the gain and   |                          |
+|       | spare count as new.                          |          | drives out_flag, and counts it ungated.  |                          |
+|       |                                              |          | The resynthesised RTL is the reference   |                          |
+|       |                                              |          | of equivalence only.                     |                          |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| S4    | EXCISE carried like the reference floor      | medium   | Clusters hold two flip-flops and two     | spare check on all three |
+|       | through the arrival and active copies, the   |          | muxes. EXCISE follows the segment, not   | databases, +test=excise  |
+|       | floor queue, the row and cell tags, the      |          | the row: a two-entry queue is written    | (commit while two        |
+|       | six-entry skid and excision stages 1 to 3    |          | when a segment's set is taken and read   | segments overlap), queue |
+|       | needs about 18 flip-flops and as many muxes, |          | as the segment closes at stage 3, so the | assertions in the RTL    |
+|       | and clusters with one flip-flop are used up. |          | clk side takes five flip-flops.          |                          |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| S5    | A long patch net ends on a small spare input | medium   | Every cluster holds an unconnected       | antenna check of         |
+|       | and breaks the antenna ratio, and a new      |          | antenna diode. Patch antennas are        | minnow_im_metal          |
+|       | diode would break the base layers.           |          | mended in metal, by a layer jump or a    |                          |
+|       |                                              |          | spare diode.                             |                          |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| S6    | A commit of EXCISE that reaches clk near a   | medium   | EXCISE is taken with the other settings  | +test=excise (commit in  |
+|       | segment boundary, or a reset of clk alone,   |          | at a segment's first cell, and after     | mid-segment, boundary    |
+|       | changes EXCISE for part of a segment.        |          | rst_n the holding register resends the   | sweep, rst_n with a set  |
+|       |                                              |          | last committed set.                      | staged)                  |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| S7    | A third segment's set overwrites the queue   | medium   | Statistics of a segment begin only after | RTL assertions on the    |
+|       | entry of a segment still in stage 3.         |          | all but four rows of the one before have | queue, +test=stall,      |
+|       |                                              |          | begun excision, so at most two segments  | +test=excise             |
+|       |                                              |          | lie between the two points.              |                          |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| S8    | A spare flip-flop on a free clock leaf takes | medium   | Every used spare flip-flop holds its     | equiv of minnow_im_metal |
+|       | the place of a register on a gated clock.    |          | value through a mux on the enable net of | (clock gates proved as   |
+|       |                                              |          | the clock gate that the RTL's register   | enables)                 |
+|       |                                              |          | uses.                                    |                          |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| S9    | Repair or the kit-update ECO resizes or      | medium   | No spare kind is on the banned list, and | spare check on           |
+|       | removes spares.                              |          | the ECO holds spares as they are.        | minnow_im_eco            |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| S10   | Patched paths from the APB inputs miss hold  | medium   | The patch taps the nets that the release | slack check of           |
+|       | at the fast corner, since no delay cell can  |          | 1.1 registers use, and a spare buffer    | minnow_im_metal, fast    |
+|       | be added.                                    |          | can be put in a path.                    | corner                   |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| S11   | A spare's pin lies under a held wire, so a   | low      | Only the net of that wire is freed and   | nets_rerouted of         |
+|       | route that keeps every untouched wire cannot |          | routed again, and it is counted.         | minnow_im_metal, metal   |
+|       | reach it.                                    |          |                                          | route report             |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+

@@ -817,3 +817,157 @@ Metal3  1.20E-05                1.296E-05               4.48E-05           4.838
 Metal4  8.94E-06                9.6552E-06              4.50E-05           4.86E-05
 Metal5  7.13E-06                7.7004E-06              4.37E-05           4.7196E-05
 ======= ======================= ======================= ================== ==================
+
+----------------
+13 Spare cells
+----------------
+
+The base layout carries spare cells, so that a change found after tapeout can
+be made in metal alone. They are placed by flow/spares.tcl after global
+placement, ahead of the scan stitch and the clock tree, and are kept by every
+later step of the flow and by the kit-update ECO.
+
+13.1 Cluster contents
+=====================
+
+The contents are sized by what a late change of this block needs. A setting
+bit carried through the pipeline takes a flip-flop and a hold mux at each
+register, a decode or a gate in a select or flag path takes NAND, NOR, AOI and
+inverter functions, a pointer takes an XOR, a long patch net takes a buffer,
+and a patch net that breaks the antenna ratio takes a diode, which a metal-only
+change cannot add. The release 1.2 change (section 14) is the sizing case: it
+takes seven flip-flops and twelve muxes. Each cluster holds the cells of the
+following table in three rows of 45 sites.
+
+================= ======= ====================================================
+Cell              Count   Use
+================= ======= ====================================================
+sg13g2_sdfbbp_1   2       scan flip-flop with asynchronous set and reset
+sg13g2_mux2_1     2       hold mux of a flip-flop, AND with one input tied low
+sg13g2_nand2_1    1       decode, inverted AND
+sg13g2_nor2_1     1       decode
+sg13g2_inv_2      1       inversion
+sg13g2_xor2_1     1       toggle of a pointer
+sg13g2_a21oi_1    1       AND-OR-invert, NAND with B1 tied low
+sg13g2_buf_2      1       repeater on a long patch net
+sg13g2_antennanp  1       diode for a patch net, pin left open
+sg13g2_tielo      2       data inputs held at 0
+sg13g2_tiehi      1       set, reset, mux selects and NAND inputs held at 1
+================= ======= ====================================================
+
+A tie cell drives at most 8 pins (the Liberty fanout limit), so the 23 tied
+pins of a cluster take two low ties and one high tie. Every spare output then
+sits at a fixed level and is left open. No spare kind is on the kit update's
+banned list (section 12.1).
+
+13.2 Lattice
+============
+
+Every cell of a cluster lies within its half diagonal e = 12.2 um of the
+cluster centre. A lattice whose centres reach every point of the standard-cell
+regions within R = 150 - e = 137.8 um therefore keeps a whole cluster within
+150 um of any standard cell, including clock and repair buffers that are placed
+after the spares. Rows of k and k + 1 centres alternate, so that the centres of
+one row stand midway between those of the next. With an in-row pitch a, the
+farthest point from every centre lies at (a^2/4 + b^2) / 2b for a row pitch b,
+so b may reach R + d with d = sqrt(R^2 - a^2/4). The lattice of each region is
+given in the following table.
+
+================== ======================= ============================ ========
+Region             Size                    Lattice                      Clusters
+================== ======================= ============================ ========
+Centre region      1,216.16 x 1,867.32 um  10 rows of 5 and 6, a =      55
+                                           243.2 um, b = 193.7 um
+Each bank channel  794.48 x 239.5 um       one row of 6, a = 132.4 um   6
+================== ======================= ============================ ========
+
+The 79 clusters hold 869 spare cells and 237 tie cells. A square lattice of the
+same reach (pitch R x sqrt(2) = 194.9 um) would need 70 clusters in the centre
+region alone.
+
+13.3 Clocks, scan and holds
+===========================
+
+The spare flip-flops of the three clusters nearest the pclk registers of the
+APB and crossing logic (clusters 1, 2 and 7) hang on pclk, and all others on
+clk. They are leaves of the clock trees, and the tree builder connects them as
+any register. Their outputs feed the scan chains, chain 0 for pclk and chains
+1 to 7 for clk, so a spare flip-flop that an ECO uses is scanned with no change
+to the chains.
+
+Spare gates and the tie cells and nets of each cluster are dont_touch, so that
+no repair resizes or removes them and the stitch's sweep of unloaded buffers
+leaves them. A dont_touch cell takes no new connection, so the supplies are
+joined before the hold is set. Spare flip-flops are not dont_touch, because a
+held sink stops the tree builder (ODB-0370). They are kept by their chain
+loads.
+
+-----------------------------------------
+14 Release 1.2 and the metal-only ECO
+-----------------------------------------
+
+Release 1.2 adds the CONTROL register and its EXCISE bit (interface
+specification, section 11). It exists only in minnow_im_metal, a metal-only ECO
+on the kit-update database. The frozen design and the kit-update ECO keep the
+release 1.1 function, and rtl/ stays as it is. The release 1.2 RTL and tests
+are patches in eco/, which make applies to a copy under build/release_1_2.
+
+14.1 RTL
+========
+
+The RTL change is written so that its netlist patch is small. EXCISE is held on
+the free pclk by an enable, in the register file and in the holding register
+of the crossing, and on clk in the settings register, which rst_n sets to 1.
+Each of these registers then maps to a spare flip-flop and a hold mux.
+
+EXCISE follows the segment, not the row. The other settings travel with each
+row through the arrival and active copies, the floor FIFO, the row and cell
+tags, the six-entry skid and excision stages 1 to 3, which would cost about 18
+flip-flops and as many muxes. Instead a two-entry queue is written with the
+settings register's EXCISE when a segment's first cell reaches the row
+statistics, at the same edge that the other settings are taken, and read in
+turn as each segment's last cell leaves stage 3. Two entries are enough,
+because the statistics of a segment begin only after all but four rows of the
+segment before have begun excision (rows_outstanding, section 4.3), and a cell
+leaves stage 3 within the few cycles of its read credit. The RTL asserts that
+the queue neither overflows nor underflows.
+
+The flag of each channel is gated with the head of the queue after stage 3,
+where it selects the gain and enters the flag pipeline to out_flag. The counts
+take it ungated. With EXCISE = 0 a flagged channel keeps the gain of 1.0 and
+leaves unchanged, since the multiplier returns a sample unchanged at that gain.
+
+14.2 Netlist patch
+==================
+
+eco/metal_1_patch.tcl makes the change on the kit-update database by
+reconnecting free spares, each taken nearest to the cells that it serves. It
+finds the release 1.1 nets by the pins of named cells (the clock gates'
+enables, the APB decode gates and the stage 3 flag registers) and stops when
+one is missing or named otherwise. The address decode reuses the release 1.1
+terms for apb_paddr[7:5] = 0 and apb_paddr[2:0] = 0. The loads of each stage 3
+flag are sorted by the registers that they reach: the count logic keeps the
+flag, and the gain logic and the flag pipeline take the gated flag or its
+inverse, where an inverter of the flag serves both. The Q net of every used
+spare flip-flop is renamed after the register that it stands for, so that
+equivalence pairs it with the release 1.2 netlist. The patch takes the cells
+of the following table.
+
+======================================== ================ =====
+Function                                 Kind             Count
+======================================== ================ =====
+Staged, holding and settings registers   sg13g2_sdfbbp_1  3
+Queue entries and pointers               sg13g2_sdfbbp_1  4
+Hold muxes, prdata select, pslverr clear sg13g2_mux2_1    7
+Queue head, gated flags                  sg13g2_mux2_1    5
+Address decode, write enable             NAND, NOR, AOI   4
+Read term, entry enables, inverted flags NAND, AOI        7
+Pointer toggles                          sg13g2_xor2_1    2
+Queue head repeaters                     sg13g2_buf_2     3
+======================================== ================ =====
+
+Only the nets that the patch touches are routed (eco/metal_2_route.tcl), and
+every other net keeps its wires exactly as in the kit-update database. A held
+wire over a pin that a touched net must reach is freed and routed again, and
+counted. No cell is added, removed, moved or resized, fill and decaps
+included.

@@ -208,8 +208,9 @@ if {[[[$error_flop findITerm D] getNet] getName] ne "u_apb_regs/access_error"} {
 # ------------------------------------------------------------------------------
 # Editing
 # ------------------------------------------------------------------------------
-set touched [dict create]
-set patch   {}
+set touched   [dict create]
+set patch     {}
+set held_nets {}
 
 proc touch {net} {
     if {$net ne "NULL"} {
@@ -217,15 +218,27 @@ proc touch {net} {
     }
 }
 
+# Spare gates and their tie nets are dont_touch against repair, which also
+# bars this edit, so the hold is lifted for the edit and set again after it.
 proc attach {inst pin net} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
         fail "[$inst getName] has no pin $pin"
     }
-    touch [$iterm getNet]
+    set old  [$iterm getNet]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    foreach other [list $old $net] {
+        if {$other ne "NULL" && [$other isDoNotTouch]} {
+            lappend ::held_nets $other
+            $other setDoNotTouch 0
+        }
+    }
+    touch $old
     $iterm disconnect
     $iterm connect $net
     touch $net
+    $inst setDoNotTouch $held
 }
 
 proc output {inst pin name} {
@@ -246,10 +259,10 @@ proc q_net {inst name} {
     if {$net eq "NULL"} {
         return [output $inst Q $name]
     }
-    touch $net
     if {[$::block findNet $name] ne "NULL"} {
         fail "net $name exists already"
     }
+    touch $net
     $net rename $name
     touch $net
     return $net
@@ -505,30 +518,30 @@ proc groups {iterm} {
     lsort -unique $result
 }
 
-# Moves the select loads of a net to the plain or inverted gated flag
-proc sort_loads {net plain inverted} {
-    set moved 0
+# The select loads of a net, each with the polarity of the flag that it takes
+proc select_loads {net {polarity plain}} {
+    set found {}
     foreach load [$net getITerms] {
         if {![$load isInputSignal]} {
             continue
         }
         set kinds [groups $load]
         if {$kinds eq "select"} {
-            attach [$load getInst] [[$load getMTerm] getName] $plain
-            incr moved
+            lappend found [list $load $polarity]
         } elseif {"select" in $kinds} {
             set inst   [$load getInst]
             set master [[$inst getMaster] getName]
+            set other  [expr {$polarity eq "plain" ? "inverted" : "plain"}]
             if {[string match "sg13g2_buf_*" $master]} {
-                incr moved [sort_loads [[$inst findITerm X] getNet] $plain $inverted]
+                lappend found {*}[select_loads [[$inst findITerm X] getNet] $polarity]
             } elseif {[string match "sg13g2_inv_*" $master]} {
-                incr moved [sort_loads [[$inst findITerm Y] getNet] $inverted $plain]
+                lappend found {*}[select_loads [[$inst findITerm Y] getNet] $other]
             } else {
                 fail "[$inst getName] ($master) serves the counts and the select of a flag"
             }
         }
     }
-    return $moved
+    return $found
 }
 
 set flag_x 0.0
@@ -554,14 +567,25 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
     set head [output $gate X eco_excise_head_$stage]
 }
 
+# Each gated flag stands at the centre of the loads that it takes
 foreach channel {0 1 2 3} {
-    set flag [[$flag_flop($channel) findITerm Q] getNet]
-    lassign [at $flag_flop($channel)] x y
+    set flag  [[$flag_flop($channel) findITerm Q] getNet]
+    set loads [select_loads $flag]
+    if {[llength $loads] == 0} {
+        fail "no select load found on flag $channel"
+    }
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+        lassign [at [[lindex $load 0] getInst]] lx ly
+        set x [expr {$x + $lx / [llength $loads]}]
+        set y [expr {$y + $ly / [llength $loads]}]
+    }
     set gate [take mux "flag $channel gated" $x $y]
     tied_low $gate A0
     attach $gate S  $head
     attach $gate A1 $flag
-    set plain [output $gate X eco_select_flag_$channel]
+    set gated(plain) [output $gate X eco_select_flag_$channel]
     set kind [expr {$channel % 2 ? "aoi" : "nand"}]
     set gate [take $kind "flag $channel gated, inverted" $x $y]
     if {$kind eq "nand"} {
@@ -572,12 +596,12 @@ foreach channel {0 1 2 3} {
         attach $gate A1 $flag
         attach $gate A2 $head
     }
-    set inverted [output $gate Y eco_select_flag_${channel}_n]
-    set moved [sort_loads $flag $plain $inverted]
-    if {$moved == 0} {
-        fail "no select load found on flag $channel"
+    set gated(inverted) [output $gate Y eco_select_flag_${channel}_n]
+    foreach load $loads {
+        lassign $load iterm polarity
+        attach [$iterm getInst] [[$iterm getMTerm] getName] $gated($polarity)
     }
-    say "Flag $channel: $moved select loads moved to the gated flag"
+    say "Flag $channel: [llength $loads] select loads moved to the gated flag"
 }
 
 # ------------------------------------------------------------------------------
@@ -617,4 +641,7 @@ close $list
 say "Nets touched: [llength $names]"
 close $report
 
+foreach net [lsort -unique $held_nets] {
+    $net setDoNotTouch 1
+}
 write_db $work/metal_1_patch.odb

@@ -52,3 +52,16 @@ check-net-pins:
 .PHONY: check-fanout
 check-fanout:
 	ODB=$(SCAN_DB) openroad -no_init -no_splash -exit scripts/check_fanout.tcl
+
+# Spare clusters: kinds, use and the reach of every cell. The report mode gives
+# the figures after a metal ECO without judging them.
+SPARES_MODE ?= base
+SPARES_LOG   = $(BUILD)/checks/spares_$(basename $(notdir $(SCAN_DB))).log
+
+.PHONY: check-spares
+check-spares:
+	set -o pipefail; mkdir -p $(BUILD)/checks; \
+	ODB=$(SCAN_DB) SPARES_MODE=$(SPARES_MODE) \
+	    SPARES_DISTANCES=$(BUILD)/checks/spare_distances_$(basename $(notdir $(SCAN_DB))).txt \
+	    openroad -no_init -no_splash -exit scripts/check_spares.tcl 2>&1 | tee $(SPARES_LOG)
+	grep -q "^check_spares: PASS$$" $(SPARES_LOG)

@@ -461,9 +461,14 @@ foreach iterm $bank_inverters {
 # ------------------------------------------------------------------------------
 # Each region has one tap for flip-flops and one or more for clock gates, all
 # at one trunk point, so that every gated branch starts where the free ones do.
+# The spare flip-flops of a region take a tap of their own. On the centre
+# tap, spread over the whole spare lattice, they widened its subtree from 0.25
+# to 0.34 ns at this step and left 0.579 ns of skew at slow after routing
+# (0.649 ns with the kit update). Their own subtree spans 0.05 ns.
 set tap_loads [dict create]
 foreach iterm $registers {
-    dict lappend tap_loads "[region_of [$iterm getInst]] registers" $iterm
+    set kind [expr {[string match spare_* [[$iterm getInst] getName]] ? "spares" : "registers"}]
+    dict lappend tap_loads "[region_of [$iterm getInst]] $kind" $iterm
 }
 foreach iterm $gates {
     dict lappend tap_loads "[nearest_tap [$iterm getInst]] gates" $iterm
@@ -473,8 +478,9 @@ set tap_nets {}
 dict for {tap loads} $tap_loads {
     lassign $tap region kind
     lassign [dict get $tap_point $region] x y
-    if {$kind eq "registers"} {
-        set net [add_buffer clk_tap_${region}_registers $tap_master $x [expr {$y + [um 4]}] \
+    if {$kind in {registers spares}} {
+        set offset [expr {$kind eq "registers" ? 4 : 8}]
+        set net [add_buffer clk_tap_${region}_$kind $tap_master $x [expr {$y + [um $offset]}] \
             [dict get $tap_root $region]]
         move_loads $loads $net
         lappend tap_nets $net

@@ -222,6 +222,25 @@ if {[llength $port_loads] == 1 &&
     set scan_enable [$scan_enable getNet]
 }
 utl::info FLW 507 "Scan-enable pins join net [$scan_enable getName]"
+
+# The flow's port buffering passes over scan_mode, a case-analysis constant,
+# so its port gets a buffer at the pin here, as scan_en has.
+set mode_port [$block findBTerm scan_mode]
+set port_net  [$mode_port getNet]
+set buffer    [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] scan_mode_buffer]
+set net       [odb::dbNet_create $block scan_mode_net]
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+}
+[$buffer findITerm A] connect $port_net
+[$buffer findITerm X] connect $net
+set pin_box [[lindex [$mode_port getBPins] 0] getBBox]
+set x [expr {max([$core xMin], min([$core xMax] - 10 * $dbu, [$pin_box xMin]))}]
+set y [expr {max([$core yMin], min([$core yMax] - 10 * $dbu, [$pin_box yMin]))}]
+$buffer setLocation $x $y
+$buffer setPlacementStatus PLACED
+
 set scan_mode [[$block findBTerm scan_mode] getNet]
 set port_loads [$scan_mode getITerms]
 if {[llength $port_loads] == 1 &&
@@ -312,7 +331,8 @@ foreach inst [$block getInsts] {
 # their buffers and inverters drive nothing: 232 of them were left in r10's
 # final database, and 711 with the cells that fed them. They are removed,
 # leaves first, until none is left; the resizer then buffers the stitched
-# nets afresh.
+# nets afresh. Spare buffers and inverters drive nothing by design, and are
+# held, so held cells are left alone.
 proc drives_nothing {inst} {
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} {
@@ -337,6 +357,9 @@ set swept 0
 while {1} {
     set dead {}
     foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch]} {
+            continue
+        }
         if {[string match sg13g2_buf_* [[$inst getMaster] getName]] ||
             [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
             if {[drives_nothing $inst]} {

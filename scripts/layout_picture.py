@@ -47,6 +47,11 @@ SHADES        = [0.22, 0.42, 0.62, 0.82, 1.0]
 # Decap area over free area of a tile, lower edges of the hatch steps
 DECAP_STEPS   = [0.3, 0.6]
 
+# Spare clusters, marked by the clock of their flops
+SPARE_MARK  = 30.0
+SPARE_CLK   = "#101010"
+SPARE_PCLK  = "#ffffff"
+
 SRAM_FILL  = "#f2f2f2"
 SRAM_FRAME = "#303030"
 CORE_FRAME = "#b0b0b0"
@@ -69,6 +74,26 @@ def blend(colour, shade):
 
 def overlap(low, high, box_low, box_high):
     return numpy.clip(numpy.minimum(high, box_high) - numpy.maximum(low, box_low), 0, None)
+
+
+def clock_port(iterm):
+    """Input port that clocks a pin, through clock gates, buffers and inverters"""
+    while iterm is not None and iterm.getNet() is not None:
+        net = iterm.getNet()
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        iterm = None
+        for candidate in net.getITerms():
+            if not candidate.isOutputSignal():
+                continue
+            driver = candidate.getInst()
+            master = driver.getMaster().getName()
+            if re.match(r"sg13g2_\w*gcp_", master):
+                iterm = driver.findITerm("CLK")
+            elif re.match(r"sg13g2_(buf|inv)_", master):
+                iterm = driver.findITerm("A")
+    return None
 
 
 # ------------------------------------------------------------------------------
@@ -118,9 +143,16 @@ unit_patterns = [re.compile(pattern) for _, _, pattern in UNITS]
 srams = []
 cells = []
 decaps = []
+spares = {}
 for inst in block.getInsts():
     master = inst.getMaster()
     box = inst.getBBox()
+    found = re.match(r"spare_(\d+)_", inst.getName())
+    if found and inst.isPlaced():
+        x0, y0, x1, y1, clock = spares.get(found.group(1), (box.xMin(), box.yMin(), box.xMax(), box.yMax(), None))
+        if master.getName().startswith("sg13g2_sdf") and clock is None:
+            clock = clock_port(inst.findITerm("CLK"))
+        spares[found.group(1)] = (min(x0, box.xMin()), min(y0, box.yMin()), max(x1, box.xMax()), max(y1, box.yMax()), clock)
     if master.isBlock():
         srams.append((inst.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
         continue
@@ -291,6 +323,16 @@ for bterm in block.getBTerms():
             tick = kdb.Box(x - tick_width / 2, die.yMax(), x + tick_width / 2, die.yMax() + tick_length)
         pin_shapes[group].insert(tick)
 
+# Spare clusters, a square at the centre of each
+spare_shapes = {"pclk": layer(fill=SPARE_PCLK, frame=SPARE_CLK, width=2),
+                "clk": layer(fill=SPARE_CLK, frame=SPARE_CLK)}
+half = SPARE_MARK * dbu / 2
+for x0, y0, x1, y1, clock in spares.values():
+    x = (x0 + x1) / 2
+    y = (y0 + y1) / 2
+    spare_shapes["pclk" if clock == "pclk" else "clk"].insert(
+        kdb.Box(round(x - half), round(y - half), round(x + half), round(y + half)))
+
 # ------------------------------------------------------------------------------
 # Title and legend
 # ------------------------------------------------------------------------------
@@ -307,6 +349,7 @@ title = (f"{block.getName()}   {os.path.basename(arguments.odb)}   "
          f"die {die_width / dbu:,.2f} x {die_height / dbu:,.2f} um   "
          f"{len(cells):,} standard cells"
          + (f", {len(decaps):,} decaps" if len(decaps) else "")
+         + (f", {len(spares)} spare clusters" if spares else "")
          + f" in {tile / dbu:g} um tiles")
 label(title, left + indent, die.yMax() + 55 * dbu)
 
@@ -351,8 +394,13 @@ legend_row(row_y - line, "", unit_entries[5:])
 legend_row(row_y - 2 * line, "density", density_entries)
 legend_row(row_y - 3 * line, "pins", pin_entries)
 bottom = row_y - 3.5 * line
+extra_rows = []
 if len(decaps):
-    legend_row(row_y - 4 * line, "decaps", decap_entries)
+    extra_rows.append(("decaps", decap_entries))
+if spares:
+    extra_rows.append(("spares", [("clk flops", SPARE_CLK, SPARE_CLK), ("pclk flops", SPARE_PCLK, SPARE_CLK)]))
+for index, (heading, entries) in enumerate(extra_rows, start=4):
+    legend_row(row_y - index * line, heading, entries)
     bottom -= line
 
 # Texts go on the last layer to be drawn over the SRAMs. A text is marked

@@ -138,3 +138,10 @@ build   = "openroad -no_init -no_splash -exit tests/faults/add_fanout_load.tcl"
 command = "make check-fanout"
 says    = "check_fanout: FAIL"
 needs   = ["build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb"]
+
+[[fault]]
+name    = "spare_input_used"
+build   = "openroad -no_init -no_splash -exit tests/faults/use_spare_input.tcl"
+command = "make check-spares"
+says    = "check_spares: FAIL"
+needs   = ["build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb"]
