@@ -41,9 +41,11 @@ METAL_GDS_INPUTS   = $(METAL_WORK)/metal_final.def $(METAL_KIT)/sg13g2_tech.lef 
     $(METAL_SRAM_LEF) $(METAL_SRAM_GDS) $(METAL_PLATFORM)/gds/sg13g2_stdcell.gds \
     $(METAL_PLATFORM)/sg13g2.lyt $(METAL_PLATFORM)/sg13g2.map
 
+# Contents alone are hashed, so that the same files under another path to the
+# build folder count as unchanged.
 define metal_digest
 	mkdir -p $(dir $@)
-	sha256sum $(1) > $@.new
+	cat $(1) | sha256sum > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

@@ -176,6 +176,77 @@ proc clock_root {net} {
     return ""
 }
 
+# Loads of a net as the Liberty fanout limit counts them, diodes aside
+set fanout_limit 8
+proc fanout {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# A reset reaches its pins through a buffer tree. A spare takes the leaf net of
+# that tree which has a free load and lies nearest, so that no leaf goes over
+# the fanout limit.
+proc reset_leaf {anchor x y} {
+    set root $anchor
+    while 1 {
+        set driver ""
+        foreach iterm [$root getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match "sg13g2_buf_*" [[$driver getMaster] getName]]} {
+            break
+        }
+        set root [[$driver findITerm A] getNet]
+    }
+    set best     ""
+    set distance 1e12
+    set queue    [list $root]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set leaf  0
+        set sx 0.0
+        set sy 0.0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm X] getNet]
+                continue
+            }
+            if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+                set leaf 1
+            }
+            lassign [at $inst] lx ly
+            set sx [expr {$sx + $lx}]
+            set sy [expr {$sy + $ly}]
+            incr loads
+        }
+        if {!$leaf || [fanout $net] >= $::fanout_limit} {
+            continue
+        }
+        set d [expr {abs($sx / $loads - $x) + abs($sy / $loads - $y)}]
+        if {$d < $distance} {
+            set distance $d
+            set best     $net
+        }
+    }
+    if {$best eq ""} {
+        fail "no leaf of the reset tree of [$anchor getName] has a free load"
+    }
+    return $best
+}
+
 set flop_suffix {$_DFF_PN0_}
 set paddr3      [port_net {apb_paddr[3]}]
 set paddr4      [port_net {apb_paddr[4]}]
@@ -184,6 +255,8 @@ set pwdata0     [port_net {apb_pwdata[0]}]
 set write_n     [pin_net u_apb_regs/_195_ Y]
 set upper_n     [pin_net u_apb_regs/_200_ Y]
 set lower_zero  [pin_net u_apb_regs/_196_ Y]
+set lower_any   [pin_net u_apb_regs/_185_ Y]
+set paddr2      [port_net {apb_paddr[2]}]
 set prdata_flop [inst_of {u_apb_regs/apb_prdata\[0\]$_SDFF_PP0_}]
 set error_flop  [inst_of {u_apb_regs/apb_pslverr$_DFF_P_}]
 set pclk_reset  [pin_net u_cdc_handshake/config_request$flop_suffix RESET_B]
@@ -195,6 +268,7 @@ set close       [pin_net u_excise/close_gate/u_cell GATE]
 
 # Function checks of the anchors, so that a changed synthesis stops here
 foreach {net name} [list $write_n u_apb_regs/_058_ $upper_n u_apb_regs/_062_ $lower_zero u_apb_regs/_059_ \
+        $lower_any u_apb_regs/_049_ \
         $hold_enable u_cdc_handshake/_02_ $capture u_cdc_handshake/config_capture \
         $push u_row_stats/cell_first_of_segment $close u_excise/close_enable] {
     if {[$net getName] ne $name} {
@@ -323,10 +397,17 @@ attach $gate A $upper_n
 attach $gate B $upper_pair_n
 set upper_match [output $gate Y eco_paddr_upper_match]
 
+# paddr[2:0] = 0 again from paddr[1:0] and paddr[2], because the release 1.1
+# term has its full fanout
+set gate [take nor "paddr\[2:0\] zero" $decode_x $decode_y]
+attach $gate A $lower_any
+attach $gate B $paddr2
+set lower_match [output $gate Y eco_paddr_lower_match]
+
 set gate [take aoi "address 0x18, inverted" $decode_x $decode_y]
 tied_low $gate B1
 attach $gate A1 $upper_match
-attach $gate A2 $lower_zero
+attach $gate A2 $lower_match
 set hit_n [output $gate Y eco_control_hit_n]
 
 set gate [take nor "CONTROL write" $decode_x $decode_y]
@@ -335,7 +416,7 @@ attach $gate B $hit_n
 set write_control [output $gate Y eco_write_control]
 
 set staged [take flop "staged EXCISE, set by presetn" $decode_x $decode_y pclk]
-attach $staged SET_B $pclk_reset
+attach $staged SET_B [reset_leaf $pclk_reset {*}[at $staged]]
 set staged_q  [q_net $staged u_apb_regs/staged_excise]
 set staged_qn [output $staged Q_N eco_staged_excise_n]
 
@@ -379,7 +460,7 @@ attach $holding D [output $gate X eco_holding_excise_next]
 
 lassign [at [inst_of u_cdc_handshake/u_config_gate/u_cell]] capture_x capture_y
 set config [take flop "EXCISE on clk, set by rst_n" $capture_x $capture_y clk]
-attach $config SET_B $clk_reset
+attach $config SET_B [reset_leaf $clk_reset {*}[at $config]]
 set config_q [q_net $config u_cdc_handshake/config_excise]
 set gate [take mux "EXCISE capture" {*}[at $config]]
 attach $gate S  $capture
@@ -398,7 +479,7 @@ set queue_x [expr {($push_x + $close_x + $capture_x) / 3.0}]
 set queue_y [expr {($push_y + $close_y + $capture_y) / 3.0}]
 
 set write_pointer [take flop "queue write pointer" $queue_x $queue_y clk]
-attach $write_pointer RESET_B $clk_reset
+attach $write_pointer RESET_B [reset_leaf $clk_reset {*}[at $write_pointer]]
 set write_q  [q_net $write_pointer u_excise/excise_write_pointer]
 set write_qn [output $write_pointer Q_N eco_excise_write_pointer_n]
 set gate [take xor "write pointer toggle" {*}[at $write_pointer]]
@@ -407,7 +488,7 @@ attach $gate B $push
 attach $write_pointer D [output $gate X eco_excise_write_pointer_next]
 
 set read_pointer [take flop "queue read pointer" $queue_x $queue_y clk]
-attach $read_pointer RESET_B $clk_reset
+attach $read_pointer RESET_B [reset_leaf $clk_reset {*}[at $read_pointer]]
 set read_q [q_net $read_pointer u_excise/excise_read_pointer]
 set gate [take xor "read pointer toggle" {*}[at $read_pointer]]
 attach $gate A $read_q
@@ -635,6 +716,12 @@ say ""
 say "Spares used: [llength $patch]"
 
 set names [lsort [dict keys $touched]]
+foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [fanout $net] > $fanout_limit} {
+        fail "net $name has [fanout $net] loads after the patch, over the limit of $fanout_limit"
+    }
+}
 set list [open $work/touched_nets.txt w]
 puts $list [join $names \n]
 close $list
