@@ -58,6 +58,7 @@ PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
 ci: model-test check-vectors release-1.2-model-test release-1.2-check-vectors
 	$(SIGNOFF) run signoff/minnow_im.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) kit-update
 	$(SIGNOFF) run signoff/minnow_im_metal.toml --only design,bench,coverage,mutants
 	$(MAKE) place check-place
 	$(SIGNOFF) run signoff/minnow_im.toml --early $(PLACED_ODB)

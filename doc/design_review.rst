@@ -127,7 +127,7 @@ run that covers it.
 The plan for release 1.2 (spare cells in the base layout, and the CONTROL
 register added by a metal-only ECO on the kit-update database) was checked in
 the same way, across normal operation, limits, mode changes and budgets. Rows
-S1 to S5 are its findings. Rows S6 to S11 are the other hazards of the change,
+S1 to S5 are its findings. Rows S6 to S12 are the other hazards of the change,
 each with the test or run that answers it.
 
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
@@ -182,10 +182,16 @@ each with the test or run that answers it.
 |       | removes spares.                              |          | the ECO holds spares as they are.        | minnow_im_eco            |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
 | S10   | Patched paths from the APB inputs miss hold  | medium   | The patch taps the nets that the release | slack check of           |
-|       | at the fast corner, since no delay cell can  |          | 1.1 registers use, and a spare buffer    | minnow_im_metal, fast    |
-|       | be added.                                    |          | can be put in a path.                    | corner                   |
+|       | at the fast corner, since no delay cell can  |          | 1.1 registers of the same inputs use.    | minnow_im_metal, fast    |
+|       | be added.                                    |          | The worst patched path holds +0.15 ns at | corner; r19 record       |
+|       |                                              |          | the fast corner (r19).                   |                          |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
 | S11   | A spare's pin lies under a held wire, so a   | low      | Only the net of that wire is freed and   | nets_rerouted of         |
 |       | route that keeps every untouched wire cannot |          | routed again, and it is counted.         | minnow_im_metal, metal   |
 |       | reach it.                                    |          |                                          | route report             |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| S12   | A spare joins a net that already drives 8    | medium   | Resets come from the leaf of their tree  | electrical check of      |
+|       | pins, so the driver breaks the Liberty       |          | with a free load, a full decode term is  | minnow_im_metal, fanout  |
+|       | fanout limit (three nets at 9 in the first   |          | formed again in a spare, and the patch   | check in the patch       |
+|       | routed patch of r19).                        |          | stops on any net over 8.                 |                          |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+

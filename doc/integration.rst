@@ -372,3 +372,71 @@ extraction rules. The block applies both changes by script from the installed
 kit at build time, and the ECO database must meet every target of the
 specification. The SoC must use the ECO set of views with the updated kit, and
 the frozen set only with the kit as installed.
+--------------------------------------
+9 Release 1.2 and the spare cells
+--------------------------------------
+
+Three designs are handed over. The views of each are built by their own make
+target, in build/views/frozen, build/views/eco and build/views/metal, as listed
+in the following table.
+
+================ ============ ============= ======================
+Design           Function     Kit           Views
+================ ============ ============= ======================
+minnow_im        release 1.1  as installed  ``make views``
+minnow_im_eco    release 1.1  updated       ``make views-eco``
+minnow_im_metal  release 1.2  updated       ``make views-metal``
+================ ============ ============= ======================
+
+minnow_im_metal is the design that goes to the SoC. It differs from
+minnow_im_eco in metal and vias alone, so the base masks of the two are the
+same.
+
+9.1 CONTROL register
+====================
+
+Release 1.2 adds the register CONTROL at address 0x18 (interface
+specification, section 11). Its bit EXCISE (reset 1) is a setting, committed
+with the other four by COMMIT. With EXCISE = 0 the rows are still judged and
+counted, COUNTS reads as before, and every cell leaves unchanged with out_flag
+= 0. Software that never writes CONTROL sees release 1.1, except that 0x18 no
+longer answers with apb_pslverr.
+
+9.2 Spare cells
+===============
+
+The base layout holds 79 spare clusters on a staggered lattice over the centre
+region and the four bank channels (specification, section 13), so that every
+standard cell lies within 150 um of a cluster. Each cluster holds two
+sg13g2_sdfbbp_1, two sg13g2_mux2_1, one each of sg13g2_nand2_1, sg13g2_nor2_1,
+sg13g2_inv_2, sg13g2_xor2_1, sg13g2_a21oi_1 and sg13g2_buf_2, an unconnected
+sg13g2_antennanp, two sg13g2_tielo and one sg13g2_tiehi: 869 spares in all.
+Clusters 1, 2 and 7, nearest the APB logic, have their flip-flops on pclk, and
+all others on clk. Every spare flip-flop is in a scan chain.
+
+Release 1.2 uses 36 spares in 11 clusters. make check-spares with
+SPARES_MODE=report lists them on the minnow_im_metal database with the reach
+that the unused ones still give, and the run record of the metal-only ECO
+gives each used spare with its function.
+
+9.3 A later ECO
+===============
+
+A later change is made in the same way as release 1.2, as a script on the
+minnow_im_metal database (eco/metal_1_patch.tcl shows the method):
+
+- Take free spares by name (spare_<cluster>_<kind><n>) nearest to the cells
+  that they serve. A spare is free while its inputs sit on the cluster's tie
+  nets and its outputs drive nothing but the scan chain.
+- Lift dont_touch from the spare and its tie net for the edit, and set it
+  again after it. Spare flip-flops are not dont_touch.
+- Hold a used flip-flop's value with a spare mux on the enable net of the
+  clock gate that the RTL's register would use, since a spare flip-flop sits
+  on a free clock leaf. Its scan connection stays.
+- Rename the Q net of a used flip-flop after the register that it stands for,
+  so that equivalence pairs it with the new RTL.
+- Keep every net within the fanout limit of 8. A reset is taken from the leaf
+  of its buffer tree that has a free load.
+- Route only the touched nets beside the held wires of all others
+  (eco/metal_2_route.tcl), and mend a patch antenna with a layer jump or a
+  spare diode.

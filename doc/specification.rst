@@ -945,7 +945,10 @@ reconnecting free spares, each taken nearest to the cells that it serves. It
 finds the release 1.1 nets by the pins of named cells (the clock gates'
 enables, the APB decode gates and the stage 3 flag registers) and stops when
 one is missing or named otherwise. The address decode reuses the release 1.1
-terms for apb_paddr[7:5] = 0 and apb_paddr[2:0] = 0. The loads of each stage 3
+terms for apb_paddr[7:5] = 0 and apb_paddr[1:0] = 0. The release 1.1 term for
+apb_paddr[2:0] = 0 already drives 8 pins, the Liberty fanout limit, so it is
+formed again in a spare NOR2. For the same reason each set or reset pin is
+taken from the leaf of its reset tree that still has a free load. The loads of each stage 3
 flag are sorted by the registers that they reach: the count logic keeps the
 flag, and the gain logic and the flag pipeline take the gated flag or its
 inverse, where an inverter of the flag serves both. The Q net of every used
@@ -960,7 +963,7 @@ Staged, holding and settings registers   sg13g2_sdfbbp_1  3
 Queue entries and pointers               sg13g2_sdfbbp_1  4
 Hold muxes, prdata select, pslverr clear sg13g2_mux2_1    7
 Queue head, gated flags                  sg13g2_mux2_1    5
-Address decode, write enable             NAND, NOR, AOI   4
+Address decode, write enable             NAND, NOR, AOI   5
 Read term, entry enables, inverted flags NAND, AOI        7
 Pointer toggles                          sg13g2_xor2_1    2
 Queue head repeaters                     sg13g2_buf_2     3

@@ -36,6 +36,9 @@ r16 47e4fe8  sign-off     +0.656     0.00      +0.041    0       0     744,087  
 r16 47e4fe8  ECO route    +0.602     0.00      +0.063    0       -     -          r16_decap_signoff.rst
 r17 4edea27  sign-off     +0.656     0.00      +0.041    0       0     744,087    r17_release.rst
 r17 4edea27  ECO sign-off +0.602     0.00      +0.063    0       0     758,998    r17_release.rst
+r18 10b722c  sign-off     +0.643     0.00      +0.0065   0       0     766,626    r18_spares.rst
+r18 10b722c  ECO sign-off +0.681     0.00      +0.076    0       0     781,772    r18_spares.rst
+r19 8c2b2cb  metal ECO    +0.681     0.00      +0.076    -       0     781,772    r19_metal_eco.rst
 === ======== ============ ========== ========= ========= ======= ===== ========== ===========================================
 
 For r01 the slack is the flow SDC's, before the scan-enable paths were taken
@@ -49,4 +52,7 @@ sign-off command printed its slack. r14 filled r13's routed database again
 with decaps, and r15 routed a copy of r13's ECO database with the untouched
 wires held, so neither was timed; r15's DRC column is the router's count when
 it was stopped. The ECO row of r16 gives the ECO's own report, because its
-sign-off was stopped by the out-of-memory killer.
+sign-off was stopped by the out-of-memory killer. r18 and r19 ran the committed
+scripts in one build folder, not from a clean checkout. r19 is the metal-only
+ECO on r18's kit-update database; only its touched nets were routed, so it
+has no overflow figure of its own.

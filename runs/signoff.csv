@@ -1,28 +1,28 @@
 name,figure,value
 minnow_im,bench_segment_cycles,4172
-minnow_im,cell_area_um2,744087
+minnow_im,cell_area_um2,766626
 minnow_im,core_area_um2,5.23806e+06
 minnow_im,die_area_um2,5.33978e+06
-minnow_im,excepted_endpoints,618
+minnow_im,excepted_endpoints,630
 minnow_im,exceptions,10
 minnow_im,hold_slack_ns,0.04105
 minnow_im,max_delays_ns,10
 minnow_im,period_ns,10
-minnow_im,power_mw,71.9963
+minnow_im,power_mw,74.4363
 minnow_im,setup_slack_ns,0.655561
 minnow_im,synth_cells,32606
 minnow_im,timed_endpoints,31823
 minnow_im,wire_length_um,3.4108e+06
 minnow_im_eco,bench_segment_cycles,4172
-minnow_im_eco,cell_area_um2,758998
+minnow_im_eco,cell_area_um2,781772
 minnow_im_eco,core_area_um2,5.23806e+06
 minnow_im_eco,die_area_um2,5.33978e+06
-minnow_im_eco,excepted_endpoints,618
+minnow_im_eco,excepted_endpoints,630
 minnow_im_eco,exceptions,10
 minnow_im_eco,hold_slack_ns,0.062548
 minnow_im_eco,max_delays_ns,10
 minnow_im_eco,period_ns,10
-minnow_im_eco,power_mw,73.2631
+minnow_im_eco,power_mw,75.7178
 minnow_im_eco,setup_slack_ns,0.602238
 minnow_im_eco,synth_cells,32606
 minnow_im_eco,timed_endpoints,31823
