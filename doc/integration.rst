@@ -414,7 +414,8 @@ sg13g2_antennanp, two sg13g2_tielo and one sg13g2_tiehi: 869 spares in all.
 Clusters 1, 2 and 7, nearest the APB logic, have their flip-flops on pclk, and
 all others on clk. Every spare flip-flop is in a scan chain.
 
-Release 1.2 uses 36 spares in 11 clusters. make check-spares with
+Release 1.2 uses 36 spares in 11 clusters, and its route joined one spare
+diode to a patch net. make check-spares with
 SPARES_MODE=report lists them on the minnow_im_metal database with the reach
 that the unused ones still give, and the run record of the metal-only ECO
 gives each used spare with its function.

@@ -8,131 +8,128 @@ a 32-entry insertion sorter, and rescales the samples of rows raised by
 interference before passing the cells to detection in Doppler-row order. It
 is hardened flat on IHP SG13G2 at 100 MHz.
 
-![Routed layout of r17: SRAMs outlined in grey at west and east, standard cells shaded by unit and density, decap cells hatched, pin groups on the edges](doc/layout.png)
+![Routed layout of minnow_im_metal (r19): SRAMs outlined in grey at west and east, standard cells shaded by unit and density, decap cells hatched, spare clusters as squares (white for pclk flip-flops), pin groups on the edges](doc/layout.png)
 
-**Release 1.1.** Both the frozen design and its kit-update ECO are signed off,
-now with decap cells in every row gap that takes one. Run r17, one `make
-signoff` from a clean checkout of commit 4edea27, gave SIGNOFF PASS for
-minnow_im (30 checks, func and shift, DRC with the extra rules, LVS and
-antennas included) and for minnow_im_eco (31 checks, with the updated LEF and
-extraction rules and the frozen table), and every project check passed on
-both databases. The RTL is frozen, with the core outline 2,805.12 x 1,867.32
-um (die 2,825.28 x 1,890.00 um). The release commit adds only records and
-documents to 4edea27. Nothing stands in `signoff/pending`. The weaknesses
-that remain are listed below.
+The block comes in three designs. minnow_im is the frozen design on the kit as
+installed, minnow_im_eco the kit-update ECO on its routed database, and
+minnow_im_metal a metal-only ECO on the kit-update database that adds the
+release 1.2 function, a CONTROL register whose EXCISE bit turns the rescaling
+off while rows are still judged and counted (interface specification,
+section 11). minnow_im_metal is the design that goes to the SoC.
 
-Changes since release 1.0 (r13):
+**Release 1.2, not yet released.** The base layout now carries 869 spare cells
+in 79 clusters, and release 1.2 is made from 36 of them in metal alone. Run
+r18 built the frozen design and the kit-update ECO with the spares from the
+scripts of commit 10b722c, in one build folder but not from a clean checkout.
+Their sign-offs passed every check but record, whose figures the spares moved
+by more than 2% (area, power, excepted endpoints); those figures were
+recorded again. Run r19 made the metal-only ECO on r18's kit-update database.
+Its sign-off passed 30 checks (equivalence with the release 1.2 RTL, the frozen base layers, DRC, LVS and antennas among them) and failed only record, because runs/signoff.csv had no row for minnow_im_metal yet; every own check passed on its database. Its figures are being recorded with `--record` on the checks that give them. `make views`, `make views-eco` and `make views-metal` were built from r18 and r19, and their read-back reports show no row more than 0.05 ns apart. The release run, one `make signoff` from a clean checkout of a
+release commit that gives SIGNOFF PASS for all three designs, has not been
+made, so release 1.1 (r17, commit 297c567) stays the last release. Nothing
+stands in `signoff/pending`.
 
-- The frozen design holds 170,309 sg13g2_decap_8 and 8,389 sg13g2_decap_4
-  cells, 6.83 nF (specification, section 11.1), placed by `flow/fill.tcl` at
-  the end of detailed routing. The script keeps a plain filler between a decap
-  and any master whose Metal1 lies too near its edge; the kit has none (r14).
-  The ECO takes fill and decaps out before it legalizes and places them again
-  with the same script, keeping 6.78 nF.
-- The claim that decaps break the Metal1 spacing rule was tested and found
-  groundless: decaps on r13's routing passed drc, routing and lvs (r14).
-- An ECO route that keeps every untouched wire was tried and stalls on pins
-  of changed cells under held wires (r15), so the ECO still routes every net.
-- The integration notes give the density limits and what the SoC must fill,
-  and the r17 record shows where the flow's hold margin goes.
-- The layout picture hatches the tiles that hold decaps.
+Changes since release 1.1:
+
+- Spare cells (specification, section 13): each cluster holds two scan
+  flip-flops with set and reset, two muxes, NAND2, NOR2, inverter, XOR2,
+  A21OI, buffer and an unconnected antenna diode, on a staggered lattice that
+  puts every standard cell within 150 um of a whole cluster. Spare gates are
+  dont_touch; spare flip-flops are on clock tree leaves of their own taps and
+  in the scan chains. They cost 1,108 placed cells, 22,539 um2 and 2.4 mW.
+- scan_mode is buffered at its pin and reaches its far pins through a trunk
+  of 14 buffers.
+- Release 1.2 (specification, section 14): the RTL and test changes are
+  patches in `eco/` that make applies to a copy in `build/release_1_2`. EXCISE
+  follows each segment in a two-entry queue, and the flag is gated where it
+  selects the gain and drives out_flag. The netlist change is a script on the
+  kit-update database, and only the 97 touched nets and 9 freed ones are
+  routed again; every other net keeps its wires.
+- CI runs the release 1.1 and the release 1.2 bench, coverage and mutants.
 
 ## Targets and results
 
-Each figure names the run that gave it (records in `runs/`). Both columns come
-from run r17, one `make signoff` from a clean checkout of commit 4edea27: the
-frozen design with the kit as installed, and the kit-update ECO on that
-database with the updated LEF and extraction rules.
+Each figure names the run that gave it (records in `runs/`). The frozen and
+ECO columns are the sign-off command's on r18, the metal-only column is the sign-off command's and the own checks' on r19.
 
-| Target | Required | Frozen design (r17) | ECO (r17) |
-|---|---|---|---|
-| Setup, slow corner | no violation | func +0.656 ns, shift +1.778 ns | func +0.602 ns, shift +2.709 ns |
-| Hold, every corner and mode | no violation | +0.041 ns (fast) | +0.063 ns (fast) |
-| Setup and hold uncertainty | 0.3 ns, 0.05 ns | in the SDC; sdc check passes | sdc check passes |
-| Port budgets | in 4.0 ns, out 5.0 ns, APB 11 ns | sdc and constrained pass | sdc and constrained pass |
-| clk insertion at slow | at most 2.7 ns (aim 2.5 ns) | 2.328 ns | 2.358 ns |
-| clk skew at slow | at most 0.6 ns | 0.476 ns | 0.419 ns |
-| Starting utilization, aspect | 52%, 1.5:1 | 52.0%, 1.502 (die 5,339,780 um2) | outline unchanged (frozen check) |
-| Static IR drop, VDD | at most 2% | 0.102% at 72.0 mW | 0.114% at 73.3 mW |
-| Static IR drop, VSS | at most 2% | 0.070% at 72.0 mW | 0.064% at 73.3 mW |
-| Segment throughput | at most 4,500 cycles | 4,172 cycles (bench workload) | 4,172 cycles |
-| Placed cells | about 31,000 | 32,606 synthesized, 30,693 logic cells, 40,274 placed | 40,648 placed |
-| Decoupling | not set | 178,698 decaps, 6.83 nF | 177,468 decaps, 6.78 nF |
-| Slew, capacitance, fanout, port buffers | Liberty and kit limits | no miss | no miss |
-| DRC (with the extra rules), LVS, antennas | clean | clean | clean |
-| Scan chains | eight, chain 0 pclk, 1 to 7 within 5% | 150 and 846 to 847 flops; shift simulation passes | shift simulation passes |
-| Banned cells | none after the ECO | 4,628 sg13g2_buf_1 and 2,450 sg13g2_inv_1 (allowed before the update) | none |
-| SRAM placement, pins, outline | as frozen | frozen | frozen check and check_sram_frozen pass |
+| Target | Required | Frozen design (r18) | Kit-update ECO (r18) | Metal-only ECO (r19) |
+|---|---|---|---|---|
+| Function | | release 1.1 | release 1.1 | release 1.2 |
+| Setup, slow corner | no violation | func +0.643 ns | func +0.681 ns | func +0.681 ns |
+| Hold, every corner and mode | no violation | +0.0065 ns (fast) | +0.076 ns (fast) | +0.076 ns (fast) |
+| Setup and hold uncertainty | 0.3 ns, 0.05 ns | in the SDC; sdc check passes | sdc check passes | sdc and constrained pass |
+| Port budgets | in 4.0 ns, out 5.0 ns, APB 11 ns | sdc and constrained pass | sdc and constrained pass | sdc and constrained pass |
+| clk insertion at slow | at most 2.7 ns | 2.325 ns | 2.449 ns | 2.449 ns |
+| clk skew at slow | at most 0.6 ns | 0.502 ns | 0.566 ns | 0.566 ns |
+| Starting utilization, aspect | 52%, 1.5:1 | 52.0%, 1.502 (die 5,339,780 um2) | outline unchanged (frozen check) | outline unchanged (frozen check) |
+| Static IR drop, VDD | at most 2% | 0.101% at 74.4 mW | 0.099% at 75.7 mW | 0.099% at 75.7 mW |
+| Static IR drop, VSS | at most 2% | 0.075% | 0.062% | 0.062% |
+| Segment throughput | at most 4,500 cycles | 4,172 cycles (bench workload) | 4,172 cycles | 4,172 cycles (release 1.2 bench) |
+| Placed cells | about 31,000 | 30,693 logic cells, 41,382 placed | 41,816 placed | 41,816 placed, none added |
+| Spare cells | about 2%, all within 150 um | 869, 2.10%, worst 135.5 um | 869, 2.08%, all cells within 150 um | 36 used, 68 clusters still hold every kind, 85.4% of cells within 150 um of one |
+| Slew, capacitance, fanout | Liberty and kit limits | no miss | no miss | no miss (fanout at most 8) |
+| DRC (with the extra rules), LVS, antennas | clean | clean | clean | clean |
+| Scan chains | eight, chain 0 pclk, 1 to 7 within 5% | 156 and 868 to 869 flops; shift simulation passes | shift simulation passes | chains unchanged; shift simulation passes through the used spares |
+| Banned cells | none after the ECO | allowed before the update | none | none |
+| SRAM placement, pins, outline | as frozen | frozen | frozen check and check_sram_frozen pass | base layers, pins, pin order, outline (frozen check); check_sram_frozen passes |
 
 The locked limits give 62,000 as the planned cell count, twice the
 requirements' 31,000; the size check passes against it, and the count is
 compared with 31,000 here. Placed cells and cell area leave out fillers and
-decaps, while the power includes the decaps' leakage (0.138 mW at the
-typical corner in the frozen design, section 11.1 of the specification).
+decaps, while the power includes the decaps' leakage.
 
 ## Own checks
 
 The sign-off command is the project's sign-off. These project scripts cover
-what it does not measure, and `make signoff` runs them after it on the frozen
-database and on the ECO database. Each was seen to fail on a planted fault
-(`[[fault]]` entries in `signoff/minnow_im.toml` and
-`signoff/minnow_im_eco.toml`).
+what it does not measure, and `make signoff` runs them after it on each of
+the three databases. Each was seen to fail on a planted fault (`[[fault]]`
+entries in the sign-off configurations).
 
-| Check | Script | Frozen (r17) | ECO (r17) |
-|---|---|---|---|
-| Scan shift through every chain of the routed netlist | `scripts/scan_shift_sim.sh` | pass | pass |
-| Four-state reset simulation in Icarus, no unknown control output, on the RTL and on the routed netlist | `scripts/xprop_sim.sh` | pass (RTL and netlist) | pass (netlist) |
-| clk insertion and skew at each corner, every sink at its active edge | `scripts/clock_report.tcl` | pass (2.328 ns, 0.476 ns at slow) | pass (2.358 ns, 0.419 ns) |
-| Starting utilization, aspect, keep-outs, pin sides, macro orientation, chains, layers | `scripts/check_floorplan.tcl` | pass | pass |
-| Every pin of every routed net reached by its metal | `scripts/check_net_pins.tcl` | pass | pass |
-| Fanout of every cell-driven net, antenna diodes left out | `scripts/check_fanout.tcl` | pass (largest 8) | pass (largest 8) |
-| Kit update views: banned list by rule, Metal1 to Metal5 capacitance x 1.08 | `eco/kit_update.tcl --check` | pass | |
-| No banned cell in the ECO database | `scripts/check_banned.tcl` | | pass |
-| Every SRAM at its frozen place and orientation | `scripts/check_sram_frozen.tcl` | | pass |
+| Check | Script | Frozen (r18) | ECO (r18) | Metal-only (r19) |
+|---|---|---|---|---|
+| Scan shift through every chain of the routed netlist, spares included | `scripts/scan_shift_sim.sh` | pass | pass | pass |
+| Four-state reset simulation in Icarus, no unknown control output | `scripts/xprop_sim.sh` | pass (RTL and netlist) | pass (netlist) | pass (release 1.2 RTL and netlist) |
+| clk insertion and skew at each corner | `scripts/clock_report.tcl` | pass | pass | pass |
+| Utilization, aspect, keep-outs, pin sides, macro orientation, chains, layers | `scripts/check_floorplan.tcl` | pass | pass | pass |
+| Every pin of every routed net reached by its metal | `scripts/check_net_pins.tcl` | pass | pass | pass |
+| Fanout of every cell-driven net, antenna diodes left out | `scripts/check_fanout.tcl` | pass (largest 8) | pass | pass |
+| Spare kinds, share and reach; used spares on the metal-only ECO | `scripts/check_spares.tcl` | pass | pass | pass (report: 37 used) |
+| Kit update views: banned list by rule, Metal1 to Metal5 capacitance x 1.08 | `eco/kit_update.tcl --check` | | pass | |
+| No banned cell | `scripts/check_banned.tcl` | | pass | pass |
+| Every SRAM at its frozen place and orientation | `scripts/check_sram_frozen.tcl` | | pass | pass |
 
 The net-pin check stands in where OpenRCX's wire ordering drops a joint that
-the metal makes, which left u_out_buffer/net11795 with partial parasitics in
-r05 and r07 (the pin `_4273_/A1` became an island while the metal was
-connected; the same geometry with one segment written in reverse extracts as
-one piece). No net was affected since r08.
-
-The SDC sets no slew limit on clock paths, so no clock-path slew check of the
-project's own is needed.
+the metal makes (r05 and r07). The SDC sets no slew limit on clock paths, so
+no clock-path slew check of the project's own is needed.
 
 ## Known weaknesses
 
-- Three control mutants survive in every draw: `stats_valid` stuck at 1 in
-  the cube control, `segment_delayed` without its reset in the row
-  statistics, and the count capture's `~counts_ack` stuck at 1. Each was
-  worked through and changes no output: the first inserts stale values that
-  the next row's first insertion clears before any floor is read, the second
-  only copies the configuration again before the real segment start, and the
-  third captures the same held word again. No test can catch them; the bars
-  allow for them.
-- The ECO routes every signal net again, not only the nets whose pins changed
-  or moved, and keeps placement, pins and outline but only part of the frozen
-  wiring. In r15 the untouched nets were held exactly as frozen and the
-  touched ones routed alone. The route stalled at 2,636 Metal2 violations
-  after six passes, because 1,030 Metal1 pins of resized or moved cells lie
-  under held Metal2 wires of 609 untouched nets, which only a reroute of
-  those nets can clear. That reroute was not tried.
-- The flow never buffers scan_mode, because it is a case-analysis constant
-  there. Its net reaches the SRAM disable gates at both columns and the
-  scan_out gates at the south edge, and its slew is checked only by the
-  sign-off command.
+- Release 1.2 has no release run yet. r18 and r19 ran the committed scripts in
+  one build folder, not from a clean checkout, and the hand-off views were
+  built from them, not from a release run.
+- Hold at the fast corner of the frozen design is +0.0065 ns, on scan hops
+  from out_data to spare_data in u_out_buffer. The flow repairs hold to 0.1 ns
+  on global-route estimates, and extraction takes the rest on these
+  endpoints. The ECO repairs them again (+0.076 ns).
+- clk skew of the kit-update ECO is 0.566 ns at slow against the limit of
+  0.6 ns (r17: 0.419 ns). The spare flip-flops have their own taps, which
+  brought the frozen design back to 0.502 ns.
+- Three control mutants survive in every draw, in both the release 1.1 and
+  the release 1.2 RTL: `stats_valid` stuck at 1 in the cube control,
+  `segment_delayed` without its reset in the row statistics, and the count
+  capture's `~counts_ack` stuck at 1. Each changes no output. No test can
+  catch them; the bars allow for them.
+- The kit-update ECO still routes every signal net again (r15 gives the
+  cause). The metal-only ECO routes only the touched nets, which works there
+  because no cell moves.
+- The spare check finds the standard-cell regions with the same method as the
+  spare script, so a fault in that method would pass both.
 - The antenna diodes that the router adds after detailed routing are loads
-  that no repair sees. A clock leaf with registers in two channels reached a
-  fanout of 10 in r12; such leaves are now split, and the fanout check of the
-  sign-off command and check_fanout.tcl catch any other case.
+  that no repair sees; the fanout checks catch any case.
 - Figures at the fast and slow corners rest on the kit's SRAM Liberty views,
   which are compiler views, not characterization of this layout.
-- The DRC of the sign-off command ran without the kit's density rules, and
-  the block is handed over without metal fill. The integration notes
-  (section 7.5) give the limits and what the SoC must fill.
-- The flow repairs hold to 0.1 ns on global-route estimates, but extraction
-  of two clock branches took up to 0.107 ns from endpoints that the repair did
-  not touch, so the block keeps +0.041 ns at the fast corner (r17 record,
-  section on the hold margin).
+- The DRC of the sign-off command ran without the kit's density rules, and the
+  block is handed over without metal fill (integration notes, section 7.5).
 
 ## Use
 
@@ -143,13 +140,15 @@ project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, vector check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | The test command: model tests and vector checks of both releases, `signoff run --only lock,design,bench,coverage,mutants` on release 1.1 and `--only design,bench,coverage,mutants` on release 1.2, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make bench` | The testbench alone through `signoff` |
 | `make vectors` | Regenerates `tests/cases` from the reference model |
 | `make place`, `make cts`, `make route`, `make finish` | The flow up to each stage, in `build/flow` |
-| `make signoff` | The flow to GDS, `signoff run` on every check in both modes with the own checks, the kit-update ECO beside it, then the ECO's sign-off and the same checks on its database |
+| `make signoff` | The flow to GDS, `signoff run` on every check in both modes with the own checks, the kit-update ECO and the metal-only ECO beside it, then the sign-offs of both ECOs, one at a time, with the same checks on their databases |
+| `make release-1.2`, `make release-1.2-synth` | The patched copy of the sources in `build/release_1_2`, and its synthesis, the reference of the metal-only ECO's equivalence |
+| `make metal`, `make metal-report` | The metal-only ECO in `build/metal` from the kit-update database, and its extraction and timing report |
 | `make kit-update`, `make eco` | The updated kit views in `build/kit_update`, and the ECO in `build/eco` from the routed frozen database |
-| `make views`, `make views-eco` | Hand-off views of the frozen and the ECO design in `build/views/frozen` and `build/views/eco`: GDS, LEF, Liberty per corner, netlists, SPEF, an SDC per mode and corner, and the model read-back report |
+| `make views`, `make views-eco`, `make views-metal` | Hand-off views of the three designs in `build/views/frozen`, `build/views/eco` and `build/views/metal`: GDS, LEF, Liberty per corner, netlists, SPEF, an SDC per mode and corner, and the model read-back report |
 
 `build/` is a scratch folder and may be a link to a cache folder.
 
@@ -163,8 +162,8 @@ project's sign-off.
 | `tests/cases/` | Vectors written by `model/gen_cases.py` |
 | `constraints/` | SDC by mode (func, shift) and the flow SDC |
 | `flow/` | ORFS configuration, the floorplan, grid, scan, clock and layer RC hooks, and the view scripts |
-| `eco/` | Kit update script and the ECO stages |
-| `scripts/` | Floorplan, net-pin, fanout, banned-cell and frozen-SRAM checks, scan shift and four-state simulations, clock report, layout picture |
+| `eco/` | Kit update script, the kit-update ECO stages, the release 1.2 patches and the metal-only ECO stages |
+| `scripts/` | Floorplan, net-pin, fanout, spare, banned-cell and frozen-SRAM checks, scan shift and four-state simulations, clock report, layout picture |
 | `signoff/` | Sign-off configuration, locked limits and pending list |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Run table and run records |
