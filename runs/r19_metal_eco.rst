@@ -164,7 +164,10 @@ From ``signoff run signoff/minnow_im_metal.toml``::
 
 record failed only because runs/signoff.csv had no row for minnow_im_metal
 (``runs/signoff.csv has no row for minnow_im_metal: run once with
---record``). The sign-off gives cells_added, cells_removed, cells_resized and
+--record``). The figures were then recorded with ``signoff run
+signoff/minnow_im_metal.toml --only
+bench,size,placement,routing,power,slack,exceptions,constrained,record
+--record``, which wrote 14 figures. The sign-off gives cells_added, cells_removed, cells_resized and
 cells_moved 0 and nets_rerouted 102 against eco_final.odb (the route's own
 count is 97 touched and 5 freed nets that differ). IR drop is 0.099% on VDD
 and 0.062% on VSS, clk insertion 2.449 ns and skew 0.566 ns at slow, as in

@@ -27,3 +27,17 @@ minnow_im_eco,setup_slack_ns,0.602238
 minnow_im_eco,synth_cells,32606
 minnow_im_eco,timed_endpoints,31823
 minnow_im_eco,wire_length_um,3.41823e+06
+minnow_im_metal,bench_segment_cycles,4172
+minnow_im_metal,cell_area_um2,781772
+minnow_im_metal,core_area_um2,5.23806e+06
+minnow_im_metal,die_area_um2,5.33978e+06
+minnow_im_metal,excepted_endpoints,634
+minnow_im_metal,exceptions,10
+minnow_im_metal,hold_slack_ns,0.075677
+minnow_im_metal,max_delays_ns,10
+minnow_im_metal,period_ns,10
+minnow_im_metal,power_mw,75.7385
+minnow_im_metal,setup_slack_ns,0.681139
+minnow_im_metal,synth_cells,32850
+minnow_im_metal,timed_endpoints,32315
+minnow_im_metal,wire_length_um,3.48486e+06

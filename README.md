@@ -24,7 +24,7 @@ scripts of commit 10b722c, in one build folder but not from a clean checkout.
 Their sign-offs passed every check but record, whose figures the spares moved
 by more than 2% (area, power, excepted endpoints); those figures were
 recorded again. Run r19 made the metal-only ECO on r18's kit-update database.
-Its sign-off passed 30 checks (equivalence with the release 1.2 RTL, the frozen base layers, DRC, LVS and antennas among them) and failed only record, because runs/signoff.csv had no row for minnow_im_metal yet; every own check passed on its database. Its figures are being recorded with `--record` on the checks that give them. `make views`, `make views-eco` and `make views-metal` were built from r18 and r19, and their read-back reports show no row more than 0.05 ns apart. The release run, one `make signoff` from a clean checkout of a
+Its sign-off passed 30 checks (equivalence with the release 1.2 RTL, the frozen base layers, DRC, LVS and antennas among them) and failed only record, because runs/signoff.csv had no row for minnow_im_metal yet; every own check passed on its database. Its 14 figures were then recorded with `--record` on the checks that give them (runs/signoff.csv). `make views`, `make views-eco` and `make views-metal` were built from r18 and r19, and their read-back reports show no row more than 0.05 ns apart. The release run, one `make signoff` from a clean checkout of a
 release commit that gives SIGNOFF PASS for all three designs, has not been
 made, so release 1.1 (r17, commit 297c567) stays the last release. Nothing
 stands in `signoff/pending`.
