@@ -39,6 +39,9 @@ r17 4edea27  ECO sign-off +0.602     0.00      +0.063    0       0     758,998  
 r18 10b722c  sign-off     +0.643     0.00      +0.0065   0       0     766,626    r18_spares.rst
 r18 10b722c  ECO sign-off +0.681     0.00      +0.076    0       0     781,772    r18_spares.rst
 r19 8c2b2cb  metal ECO    +0.681     0.00      +0.076    -       0     781,772    r19_metal_eco.rst
+r20 863a264  sign-off     +0.643     0.00      +0.0065   0       0     766,626    r20_release.rst
+r20 863a264  ECO sign-off +0.681     0.00      +0.076    0       0     781,772    r20_release.rst
+r20 863a264  metal ECO    +0.681     0.00      +0.076    -       0     781,772    r20_release.rst
 === ======== ============ ========== ========= ========= ======= ===== ========== ===========================================
 
 For r01 the slack is the flow SDC's, before the scan-enable paths were taken
@@ -55,4 +58,5 @@ it was stopped. The ECO row of r16 gives the ECO's own report, because its
 sign-off was stopped by the out-of-memory killer. r18 and r19 ran the committed
 scripts in one build folder, not from a clean checkout. r19 is the metal-only
 ECO on r18's kit-update database; only its touched nets were routed, so it
-has no overflow figure of its own.
+has no overflow figure of its own. r20 is the release run of release 1.2 from a clean
+checkout of 863a264; it reproduced the DEF files of r18 and r19.
