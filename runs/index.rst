@@ -42,6 +42,9 @@ r19 8c2b2cb  metal ECO    +0.681     0.00      +0.076    -       0     781,772  
 r20 863a264  sign-off     +0.643     0.00      +0.0065   0       0     766,626    r20_release.rst
 r20 863a264  ECO sign-off +0.681     0.00      +0.076    0       0     781,772    r20_release.rst
 r20 863a264  metal ECO    +0.681     0.00      +0.076    -       0     781,772    r20_release.rst
+r21 54ee5ae  sign-off     +0.643     0.00      +0.0065   0       0     766,626    r21_release.rst
+r21 54ee5ae  ECO sign-off +0.681     0.00      +0.076    0       0     781,772    r21_release.rst
+r21 54ee5ae  metal ECO    +0.681     0.00      +0.076    -       0     781,772    r21_release.rst
 === ======== ============ ========== ========= ========= ======= ===== ========== ===========================================
 
 For r01 the slack is the flow SDC's, before the scan-enable paths were taken
@@ -59,4 +62,6 @@ sign-off was stopped by the out-of-memory killer. r18 and r19 ran the committed
 scripts in one build folder, not from a clean checkout. r19 is the metal-only
 ECO on r18's kit-update database; only its touched nets were routed, so it
 has no overflow figure of its own. r20 is the release run of release 1.2 from a clean
-checkout of 863a264; it reproduced the DEF files of r18 and r19.
+checkout of 863a264; it reproduced the DEF files of r18 and r19, but ran
+with --record, so its record check was not judged. r21 repeated it from
+54ee5ae without --record and is the release run of release 1.2.

@@ -219,3 +219,10 @@ design, kit-update ECO, metal-only ECO.
 
 The strict antenna deck of the kit notes, the kit's density rules and metal
 fill were not run, as in r17 (integration notes, section 7.5).
+
+8 After this run
+================
+
+r21 repeated the release run from a clean clone of 54ee5ae, which holds this
+record, without ``--record``, so that the record check is judged in the one
+run (r21 record).

@@ -8,7 +8,7 @@ a 32-entry insertion sorter, and rescales the samples of rows raised by
 interference before passing the cells to detection in Doppler-row order. It
 is hardened flat on IHP SG13G2 at 100 MHz.
 
-![Routed layout of minnow_im_metal (r20, drawn from r19's database, which r20 reproduced exactly): SRAMs outlined in grey at west and east, standard cells shaded by unit and density, decap cells hatched, spare clusters as squares (white for pclk flip-flops), pin groups on the edges](doc/layout.png)
+![Routed layout of minnow_im_metal (r21, whose database is r19's to the byte in its DEF; the picture is the same): SRAMs outlined in grey at west and east, standard cells shaded by unit and density, decap cells hatched, spare clusters as squares (white for pclk flip-flops), pin groups on the edges](doc/layout.png)
 
 The block comes in three designs. minnow_im is the frozen design on the kit as
 installed, minnow_im_eco the kit-update ECO on its routed database, and
@@ -17,21 +17,19 @@ release 1.2 function, a CONTROL register whose EXCISE bit turns the rescaling
 off while rows are still judged and counted (interface specification,
 section 11). minnow_im_metal is the design that goes to the SoC.
 
-**Release 1.2 is run r20, from commit 863a264.** One `make signoff
-FLOW_THREADS=8 SIGNOFF_ARGS=--record` from a clean clone of 863a264 into an
-empty build folder built the frozen design, the kit-update ECO and the
-metal-only ECO and gave SIGNOFF PASS for all three (minnow_im 30 checks
-passed, minnow_im_eco 31, minnow_im_metal 30), with every own check passing
-on each database, in 2 h 52 min. Under `--record` the sign-off command writes
-the figures instead of comparing them, so the record check of that run reads
-N/A; it was judged afterwards on the same databases against runs/signoff.csv
-as committed in 863a264, with `--only
-bench,size,placement,routing,power,slack,exceptions,constrained,record` and
-without `--record`, and it passed for all three designs (15 of 15 items each). Every figure equals that of r18 and r19,
-whose DEF files the release run reproduced exactly. `make views`,
-`make views-eco` and `make views-metal` were built from r20, and their
-read-back reports show no row more than 0.05 ns apart. Nothing stands in
-`signoff/pending`.
+**Release 1.2 is run r21, from commit 54ee5ae.** One `make signoff
+FLOW_THREADS=8` from a clean clone of 54ee5ae into an empty build folder
+built the frozen design, the kit-update ECO and the metal-only ECO and gave
+SIGNOFF PASS for all three, the record check included (minnow_im 31 checks
+passed, minnow_im_eco 32, minnow_im_metal 31), with every own check passing
+on each database, in 2 h 29 min. The run before it, r20 from 863a264, gave
+the same layouts and figures but ran with `SIGNOFF_ARGS=--record`, under
+which the record check writes the figures and is not judged; r21 judged it
+against the figures that r20 wrote. Every figure equals that of r18, r19
+and r20, whose DEF files r21 reproduced exactly. `make views`,
+`make views-eco` and `make views-metal` were built from r21, and their
+read-back reports show no row more than 0.05 ns apart. CI passed on a clean
+clone of 54ee5ae. Nothing stands in `signoff/pending`.
 
 Changes since release 1.1:
 
@@ -54,10 +52,10 @@ Changes since release 1.1:
 ## Targets and results
 
 Each figure names the run that gave it (records in `runs/`). Every column is
-the sign-off command's and the own checks' on the release run r20; each
-figure is the same as in r18 (frozen, ECO) and r19 (metal-only ECO).
+the sign-off command's and the own checks' on the release run r21; each
+figure is the same as in r20, r18 (frozen, ECO) and r19 (metal-only ECO).
 
-| Target | Required | Frozen design (r20) | Kit-update ECO (r20) | Metal-only ECO (r20) |
+| Target | Required | Frozen design (r21) | Kit-update ECO (r21) | Metal-only ECO (r21) |
 |---|---|---|---|---|
 | Function | | release 1.1 | release 1.1 | release 1.2 |
 | Setup, slow corner | no violation | func +0.643 ns | func +0.681 ns | func +0.681 ns |
@@ -90,7 +88,7 @@ what it does not measure, and `make signoff` runs them after it on each of
 the three databases. Each was seen to fail on a planted fault (`[[fault]]`
 entries in the sign-off configurations).
 
-| Check | Script | Frozen (r20) | ECO (r20) | Metal-only (r20) |
+| Check | Script | Frozen (r21) | ECO (r21) | Metal-only (r21) |
 |---|---|---|---|---|
 | Scan shift through every chain of the routed netlist, spares included | `scripts/scan_shift_sim.sh` | pass | pass | pass |
 | Four-state reset simulation in Icarus, no unknown control output | `scripts/xprop_sim.sh` | pass (RTL and netlist) | pass (netlist) | pass (release 1.2 RTL and netlist) |
@@ -109,9 +107,6 @@ no clock-path slew check of the project's own is needed.
 
 ## Known weaknesses
 
-- The release run's record check was judged in a second command on its
-  databases, not in the one run, since `--record` makes it N/A (r20, section
-  2).
 - Hold at the fast corner of the frozen design is +0.0065 ns, on scan hops
   from out_data to spare_data in u_out_buffer. The flow repairs hold to 0.1 ns
   on global-route estimates, and extraction takes the rest on these
