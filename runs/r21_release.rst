@@ -2,9 +2,9 @@
 .. r21_release.rst  Release run 1.2 with the record check judged in the run
 .. ============================================================================
 
-==========================================================
+===========================================================
 r21 Release run 1.2 with the record check judged in the run
-==========================================================
+===========================================================
 
 Commit 54ee5ae, cloned afresh into an empty build folder, ``make signoff
 FLOW_THREADS=8`` with no ``SIGNOFF_ARGS``, so that the sign-off command
