@@ -974,3 +974,46 @@ every other net keeps its wires exactly as in the kit-update database. A held
 wire over a pin that a touched net must reach is freed and routed again, and
 counted. No cell is added, removed, moved or resized, fill and decaps
 included.
+
+--------------------------------------
+15 Release 1.3 and power
+--------------------------------------
+
+Release 1.3 keeps the function, the constraints and every target of release
+1.2, and draws at most 90% of release 1.2's power on each of the three
+designs. Power is the sign-off command's figure power_mw: the bench's
+workload run, func mode, the typical corner (1.20 V, 25 C) with extracted
+parasitics, the whole run as the window and the grid fed at the block pins.
+No sign-off configuration sets a power option, so these are the command's
+defaults, and release 1.3 changes none of them.
+
+15.1 Budget
+===========
+
+========================= ============== =============== =============
+Design                    Release 1.2    Release 1.3 max Reduction
+========================= ============== =============== =============
+minnow_im                 74.44 mW       67.0 mW         7.44 mW (10%)
+minnow_im_eco             75.72 mW       68.1 mW         7.62 mW (10%)
+minnow_im_metal           75.74 mW       68.1 mW         7.64 mW (10%)
+========================= ============== =============== =============
+
+Release 1.2's figures are those of its release run, r21. Each sign-off
+configuration carries its maximum as a goal on power_mw. Measured on r21's
+databases (run record r22), the eight SRAMs draw 21.5 mW, the clock tree 20.0
+mW, the registers 23.1 mW, the logic 9.8 mW and leakage 0.15 mW. The budget
+takes its reductions where that power is spent without a purpose:
+
+- SRAM reads that the statistics stream makes on odd range bins, whose means
+  a 32-entry sorter drops: a quarter of all reads, 6.2 mW with the held
+  statistics datapath;
+- the excision side path clocked in rows that are not raised, and the rescale
+  multiplying samples that are not flagged by 1.0: 4.5 mW;
+- a clock tree built from buffers larger than its loads need, balanced with
+  pads of sg13g2_buf_8: 3.5 mW;
+- spare flip-flops clocked while no ECO uses them: 2.0 mW;
+- cells larger than their paths' slack needs, after routing and again after
+  the kit update: 0.5 to 1.0 mW.
+
+The expected total, 16.7 mW on the frozen design, is more than twice the
+reduction needed, which leaves room for estimates that fall short.
