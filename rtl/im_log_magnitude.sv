@@ -4,9 +4,36 @@
 
 module im_log_magnitude (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic        stage1_enable,
+  input  logic        stage2_enable,
   input  logic [31:0] sample,
   output logic [9:0]  log_mag
 );
+
+  // ==========================================================================
+  // Stage clocks
+  // ==========================================================================
+
+  // Each stage has its own gate, enabled by the caller for the sample that
+  // enters that stage, so that a held stage never loses a sample that is
+  // still on its way through the other.
+  logic stage1_clk;
+  logic stage2_clk;
+
+  im_clock_gate stage1_gate (
+    .clk       (clk),
+    .enable    (stage1_enable),
+    .scan_en   (scan_en),
+    .gated_clk (stage1_clk)
+  );
+
+  im_clock_gate stage2_gate (
+    .clk       (clk),
+    .enable    (stage2_enable),
+    .scan_en   (scan_en),
+    .gated_clk (stage2_clk)
+  );
 
   // ==========================================================================
   // Log table
@@ -108,7 +135,7 @@ module im_log_magnitude (
   assign sum_in_phase_max   = abs_in_phase + (abs_quadrature >> 2) + (abs_quadrature >> 3);
   assign sum_quadrature_max = abs_quadrature + (abs_in_phase >> 2) + (abs_in_phase >> 3);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage1_clk) begin
     in_phase_larger          <= abs_in_phase >= abs_quadrature;
     magnitude_in_phase_max   <= sum_in_phase_max;
     magnitude_quadrature_max <= sum_quadrature_max;
@@ -137,7 +164,7 @@ module im_log_magnitude (
   // A zero magnitude needs no special case because exponent and fraction both come out 0
   assign fraction = 6'({magnitude, 6'd0} >> exponent);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage2_clk) begin
     log_mag <= {exponent, log_table(fraction)};
   end
 
