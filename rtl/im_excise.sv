@@ -102,19 +102,11 @@ module im_excise (
   // Stage clocks
   // ==========================================================================
 
-  logic log_clk;
   logic stage1_clk;
   logic stage2_clk;
   logic stage3_clk;
   logic stage4_clk;
   logic tail_clk;
-
-  im_clock_gate log_gate (
-    .clk       (clk),
-    .enable    (advance),
-    .scan_en   (scan_en),
-    .gated_clk (log_clk)
-  );
 
   im_clock_gate stage1_gate (
     .clk       (clk),
@@ -175,9 +167,12 @@ module im_excise (
 
   for (genvar channel = 0; channel < 4; channel++) begin : log_block
     im_log_magnitude log_unit (
-      .clk     (log_clk),
-      .sample  (in_data[32 * channel +: 32]),
-      .log_mag (log_mag[channel])
+      .clk           (clk),
+      .scan_en       (scan_en),
+      .stage1_enable (advance),
+      .stage2_enable (advance),
+      .sample        (in_data[32 * channel +: 32]),
+      .log_mag       (log_mag[channel])
     );
   end
 

@@ -127,9 +127,12 @@ module im_row_stats #(
 
   for (genvar channel = 0; channel < 4; channel++) begin : log_block
     im_log_magnitude log_unit (
-      .clk     (clk),
-      .sample  (cell_data[32 * channel +: 32]),
-      .log_mag (log_mag[channel])
+      .clk           (clk),
+      .scan_en       (scan_en),
+      .stage1_enable (1'b1),
+      .stage2_enable (1'b1),
+      .sample        (cell_data[32 * channel +: 32]),
+      .log_mag       (log_mag[channel])
     );
   end
 
