@@ -195,3 +195,65 @@ each with the test or run that answers it.
 |       | fanout limit (three nets at 9 in the first   |          | formed again in a spare, and the patch   | check in the patch       |
 |       | routed patch of r19).                        |          | stops on any net over 8.                 |                          |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+
+------------------------------
+3 Power recovery, release 1.3
+------------------------------
+
+The plan for release 1.3 (at most 90% of release 1.2's power on each design,
+with function, constraints and targets unchanged) was checked in the same
+way, across normal operation, limits, mode changes and budgets. Rows P1 to P5
+are its findings. Rows P6 to P11 are the other hazards of the change, each
+with the test or run that answers it.
+
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| Row   | Failing case                                 | Severity | Fix                                      | Test or run              |
++=======+==============================================+==========+==========================================+==========================+
+| P1    | Holding the rescale inputs in unraised rows  | high     | Only the side path (log-magnitude, flag  | locked bench (workload,  |
+|       | sends an earlier sample out in place of the  |          | limit, target, gain) is gated, one gate  | stall, excise) on RTL    |
+|       | first cell of the row. Gating whole stages   |          | per stage on the raise tag of the cell   | and the three netlists   |
+|       | stops segment_last, so a segment that ends   |          | entering it. Data, valid bits and tags   |                          |
+|       | on an unraised row never closes its counts.  |          | move on. An unflagged sample bypasses    |                          |
+|       | One gate for both log-magnitude stages loses |          | the rescale, whose operands then hold.   |                          |
+|       | the last cell of each raised row.            |          |                                          |                          |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| P2    | SRAM enables, write-data holds and the even  | high     | Odd range bins are neither read nor      | budget of r22, then the  |
+|       | bin gate already exist, so the listed        |          | converted by the statistics stream, and  | power goals at sign-off  |
+|       | measures fall short of 7.4 mW.               |          | the spare clock is gated at its taps.    |                          |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| P3    | Downsizing on the installed kit is undone by | medium   | Power recovery runs again in the         | power by group of        |
+|       | the kit update (6,996 cells resized and      |          | kit-update ECO on the updated views, with| minnow_im_eco before and |
+|       | 1.28 mW added in r18).                       |          | the banned cells as dont_use.            | after; check_banned      |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| P4    | A new enable stuck at on changes no output,  | medium   | New enables are few and reuse existing   | mutants with three seeds |
+|       | and the bench is locked, so new survivors    |          | tags where possible. Survivors are       | on the base and on the   |
+|       | press on the control bar of 14 of 20.        |          | listed with their reason.                | release 1.2 copy         |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| P5    | A chain with --record and a judged clean     | medium   | Iterations use the frozen flow and       | run records with start   |
+|       | chain need about 7.5 h of machine time.      |          | partial sign-off runs; the judged        | and end times            |
+|       |                                              |          | release run starts early in a session.   |                          |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| P6    | The last cell of a row (range 63) is odd, so | high     | Only the SRAM read and the statistics    | locked bench; lockstep   |
+|       | suppressing its read could drop the row-last |          | datapath are suppressed. Valid, slot and | comparison with release  |
+|       | mark and the floor.                          |          | row-last mark move as before.            | 1.2 RTL on every cycle   |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| P7    | A gated spare flip-flop used by a metal-only | high     | The gate's enable has a high tie beside  | equiv and bench of       |
+|       | ECO never sees a clock.                      |          | its low tie, and the metal-only ECO moves| minnow_im_metal          |
+|       |                                              |          | the enable to it for each used spare.    |                          |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| P8    | Spare flip-flops behind a gate held off no   | medium   | The gates' test enable is scan_en.       | scan shift simulation of |
+|       | longer shift in test.                        |          |                                          | all eight chains         |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| P9    | Smaller leaf clock buffers widen the spread  | medium   | A branch whose latest sink would end     | clock report at each     |
+|       | of the latest branches, and the kit update's |          | past the tree's latest keeps its         | corner on all three      |
+|       | 8% more capacitance pushes the ECO's skew    |          | buffers.                                 | designs                  |
+|       | (0.566 ns) past 0.6 ns.                      |          |                                          |                          |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| P10   | Balancing pads of a weak cell end on a long  | medium   | The last pad of each chain takes the     | balancing passes in the  |
+|       | branch net, overshoot their 0.1 ns step and  |          | driver's master.                         | tree log                 |
+|       | raise the tree's latest sink.                |          |                                          |                          |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| P11   | The timer sees no clock on spares behind a   | low      | Spare gates are enabled while branches   | balancing passes in the  |
+|       | low tie, so balancing pads their branches    |          | are balanced, and return to the low tie. | tree log                 |
+|       | without bound.                               |          |                                          |                          |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+

@@ -316,4 +316,5 @@ def main():
     print("power_measure: done")
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -12,6 +12,16 @@ odb   = "build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb"
 gds   = "build/flow/results/ihp-sg13g2/minnow_im/base/6_final.gds"
 
 # -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+# At most 90 percent of release 1.2's power (specification, section 15.1).
+# Power is taken with the command's defaults: func mode, typical corner and
+# the workload run.
+[[goal]]
+figure = "power_mw"
+max    = 67.0
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 [[mode]]

@@ -38,6 +38,16 @@ keep   = ["logic", "pins", "pin_order", "outline"]
 reason = "the ECO only resizes and buffers the signed-off layout for the kit update, so its logic, pins and outline stay as signed off"
 
 # -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+# At most 90 percent of release 1.2's power (specification, section 15.1).
+# Power is taken with the command's defaults: func mode, typical corner and
+# the workload run.
+[[goal]]
+figure = "power_mw"
+max    = 68.1
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 [[mode]]

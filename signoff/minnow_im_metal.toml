@@ -38,6 +38,16 @@ keep   = ["base_layers", "pins", "pin_order", "outline"]
 reason = "release 1.2 is made by reconnecting spare cells of the kit-update database in metal alone, so its cells, fill, pins and outline stay as they are there"
 
 # -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+# At most 90 percent of release 1.2's power (specification, section 15.1).
+# Power is taken with the command's defaults: func mode, typical corner and
+# the workload run.
+[[goal]]
+figure = "power_mw"
+max    = 68.1
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 [[mode]]
