@@ -346,6 +346,30 @@ registered and sees E's pop one cycle late, which adds one entry, so the depth
 is 3 + 1 = 4. When E stalls, S stops at a row boundary with four rows
 outstanding and no floor is lost.
 
+With SORT_ENTRIES = 32 the sorter takes only even range bins, and S reads the
+SRAMs only for those. S still issues every cell of a row in its own slot and
+passes its valid, range and row-last mark on, so the row timing, the floor read
+and the floor FIFO are the same as with every cell read. The last cell of a row
+(range 63) is odd, and its row-last mark starts the floor read as before. The
+table gives how an odd range bin passes the steps of section 3.5.
+
+===================================== ============== ==============
+Step                                  Even range bin Odd range bin
+===================================== ============== ==============
+Request register (t + 1)              men = ren = 1  men = ren = 0
+SRAM (t + 2)                          read           idle
+Bank capture register (t + 3)         loads          holds
+Statistics data register (t + 4)      loads          holds
+Log-magnitude stages (t + 5, t + 6)   load           hold
+Valid, range and row marks            passed on      passed on
+===================================== ============== ==============
+
+Each log-magnitude stage of the row statistics is enabled by the insert tag of
+the cell that enters it, so a held stage never drops a cell that is still in
+the other. With SORT_ENTRIES = 64 every cell is read and converted. The RTL
+asserts that S never requests a bank on an odd range bin when SORT_ENTRIES =
+32.
+
 4.3 Segment time
 ================
 
@@ -1017,3 +1041,23 @@ takes its reductions where that power is spent without a purpose:
 
 The expected total, 16.7 mW on the frozen design, is more than twice the
 reduction needed, which leaves room for estimates that fall short.
+
+15.2 Statistics reads
+=====================
+
+The statistics stream leaves the SRAMs idle on odd range bins and holds its
+datapath for them (section 4.2). S makes half of the reads, so the reads of
+each SRAM fall by a quarter. The table gives the duty of each SRAM pin in the
+bench's workload run, counted on the RTL. Every SRAM has the same duties.
+
+========= =========== ===========
+SRAM pin  Release 1.2 Release 1.3
+========= =========== ===========
+A_MEN     0.5391      0.4493
+A_REN     0.3594      0.2696
+A_WEN     0.1797      0.1797
+========= =========== ===========
+
+The expected saving is 6.2 mW (run record r22), of which 5.9 mW is in the
+SRAMs and about 0.3 mW in the 168 log-magnitude registers of the row
+statistics and the 128 statistics data registers of the cube control.

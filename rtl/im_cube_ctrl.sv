@@ -2,7 +2,9 @@
 // im_cube_ctrl.sv  Cube stream scheduler and bank requests
 // ============================================================================
 
-module im_cube_ctrl (
+module im_cube_ctrl #(
+  parameter int SORT_ENTRIES = 64
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
@@ -119,12 +121,17 @@ module im_cube_ctrl (
   logic        stats_row_start;
   logic        stats_start_allowed;
   logic        stats_issue;
+  logic        stats_read;
   logic        stats_row_begin;
   logic        stats_count_clk;
 
   assign stats_row_start = stats_count[5:0] == 6'd0;
   assign stats_issue     = (|(position_bank(stats_count[7:6], stats_count[1:0]) & stats_slot)) & (~stats_row_start | stats_start_allowed);
   assign stats_row_begin = stats_issue & stats_row_start;
+
+  // A 32-entry sorter drops odd range bins. S still takes its slot and
+  // passes the cell's marks on, but leaves the SRAMs idle.
+  assign stats_read = stats_issue & (SORT_ENTRIES == 64 || !stats_count[0]);
 
   im_clock_gate u_stats_count_gate (
     .clk       (clk),
@@ -236,7 +243,7 @@ module im_cube_ctrl (
   assign excise_word = position_word(excise_count[11:0], ~excise_count[12]);
 
   assign wen_next = write_slot & {4{write_issue}};
-  assign ren_next = (excise_slot & {4{excise_issue}}) | (stats_slot & {4{stats_issue}});
+  assign ren_next = (excise_slot & {4{excise_issue}}) | (stats_slot & {4{stats_read}});
   assign men_next = wen_next | ren_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -346,9 +353,10 @@ module im_cube_ctrl (
     end
   end
 
+  // No capture was made for an odd bin that S did not read
   im_clock_gate u_stats_data_gate (
     .clk       (clk),
-    .enable    (stats_stage_valid[3]),
+    .enable    (stats_stage_valid[3] & (SORT_ENTRIES == 64 || !stats_stage_range[3][0])),
     .scan_en   (scan_en),
     .gated_clk (stats_data_clk)
   );
@@ -418,6 +426,12 @@ module im_cube_ctrl (
   always_ff @(posedge clk) begin
     assert (rows_outstanding <= 3'd4);
     assert (write_lead <= 13'd4096);
+  end
+
+  // S's request of the previous cycle sits in the bank that E owns now. With
+  // 32 sorter entries it must leave that bank idle on an odd range bin.
+  always_ff @(posedge clk) begin
+    assert (SORT_ENTRIES == 64 || !(stats_stage_range[1][0] && ((bank_men | bank_ren) & excise_slot) != 4'd0));
   end
 
 endmodule

@@ -125,12 +125,14 @@ module im_row_stats #(
   logic [11:0] log_sum;
   logic [9:0]  mean;
 
+  // Each stage runs only for a cell that the sorter takes. The cube control
+  // does not read or capture the others, so their data are stale.
   for (genvar channel = 0; channel < 4; channel++) begin : log_block
     im_log_magnitude log_unit (
       .clk           (clk),
       .scan_en       (scan_en),
-      .stage1_enable (1'b1),
-      .stage2_enable (1'b1),
+      .stage1_enable (cell_insert),
+      .stage2_enable (insert_delayed[0]),
       .sample        (cell_data[32 * channel +: 32]),
       .log_mag       (log_mag[channel])
     );

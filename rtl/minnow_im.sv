@@ -122,7 +122,9 @@ module minnow_im #(
   logic                 skid_write_row_first;
   logic                 skid_write_segment_last;
 
-  im_cube_ctrl u_cube_ctrl (
+  im_cube_ctrl #(
+    .SORT_ENTRIES (SORT_ENTRIES)
+  ) u_cube_ctrl (
     .clk                  (clk),
     .rst_n                (clk_reset_n),
     .scan_en              (scan_en),
