@@ -36,6 +36,11 @@ if {[design_is_routed]} {
     eco_repair_extracted_limits $report
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning
     repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+
+    # Power recovery on the updated views, with the banned cells out of reach
+    repair_timing -recover_power 100 -setup_margin $::env(ECO_RECOVER_MARGIN)
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 }
 
 # ------------------------------------------------------------------------------

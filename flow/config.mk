@@ -116,4 +116,5 @@ export FILL_CELLS          =
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/fill.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_global_route.tcl
+export RECOVER_SETUP_MARGIN  = 0.20
 export DETAILED_ROUTE_END_ITERATION = 30

@@ -17,13 +17,13 @@ set sram_master          RM_IHPSG13_1P_1024x64_c2_bm_bist
 set trunk_master         sg13g2_buf_16
 set tap_master           sg13g2_buf_8
 set gate_buffer_master   sg13g2_buf_8
-set pad_master           sg13g2_buf_8
+set pad_master           sg13g2_buf_2
 set bank_inverter_master sg13g2_inv_8
 
 # Distances in um, pad stage in ns
 set trunk_pitch          1000
 set subtree_pitch        150
-set pad_stage            0.10
+set pad_stage            0.12
 set pad_passes           3
 
 set cts_dbu              $dbu
@@ -474,17 +474,108 @@ foreach iterm $gates {
     dict lappend tap_loads "[nearest_tap [$iterm getInst]] gates" $iterm
 }
 
+# ------------------------------------------------------------------------------
+# Spare clock gates
+# ------------------------------------------------------------------------------
+# Spare flip-flops are clocked only once an ECO uses them. Each group of them
+# hangs on a clock gate whose enable is a low tie, with a high tie beside it
+# that a metal-only ECO connects instead, and whose test enable is scan_en, so
+# that the spares still shift. The centre region's spares are split into
+# quadrants about their middle, so that an ECO turns on only the quadrant that
+# it uses.
+proc spare_groups {region loads} {
+    if {$region ne "centre"} {
+        return [list $loads]
+    }
+    lassign [middle_of $loads] x y
+    set groups [dict create 0 {} 1 {} 2 {} 3 {}]
+    foreach iterm $loads {
+        lassign [centre_of [$iterm getInst]] load_x load_y
+        dict lappend groups [expr {($load_x >= $x) + 2 * ($load_y >= $y)}] $iterm
+    }
+    return [lmap k {0 1 2 3} {dict get $groups $k}]
+}
+
+# The scan-enable net with a free load that lies nearest a point
+proc scan_enable_near {x y} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm scan_en] getNet]]
+    set best NULL
+    set best_distance 1e18
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        set loads [loads_of $net]
+        if {[llength $loads] < 8 && [driver_of $net] ne "NULL"} {
+            lassign [centre_of [[driver_of $net] getInst]] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        foreach load $loads {
+            set inst [$load getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend nets [[output_iterm $inst] getNet]
+            }
+        }
+    }
+    if {$best eq "NULL"} {
+        utl::error FLW 411 "No scan-enable net with a free load for a spare clock gate"
+    }
+    return $best
+}
+
+# Adds a gate and its buffer at (x, y) below a net, and returns the gated net
+proc add_spare_gate {name x y input_net} {
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set gate  [odb::dbInst_create $block [$db findMaster sg13g2_slgcp_1] clk_spare_gate_$name]
+    [$gate findITerm CLK] connect $input_net
+    [$gate findITerm SCE] connect [scan_enable_near $x $y]
+    $gate setLocation $x $y
+    $gate setPlacementStatus FIRM
+    lappend ::held_buffers $gate
+
+    foreach {tie master pin} {tielo sg13g2_tielo L_LO tiehi sg13g2_tiehi L_HI} {
+        set cell [odb::dbInst_create $block [$db findMaster $master] clk_spare_gate_${name}_$tie]
+        set net  [odb::dbNet_create $block clk_spare_gate_${name}_$tie]
+        [$cell findITerm $pin] connect $net
+        $cell setLocation [expr {$x + [um 2]}] [expr {$y - [um 4]}]
+        $cell setPlacementStatus PLACED
+        if {$tie eq "tielo"} {
+            [$gate findITerm GATE] connect $net
+        }
+    }
+
+    set local [odb::dbNet_create $block clk_spare_gate_${name}_local]
+    $local setSigType CLOCK
+    [$gate findITerm GCLK] connect $local
+    return [add_buffer clk_tap_${name}_spares $::tap_master [expr {$x + [um 6]}] $y $local]
+}
+
 set tap_nets {}
 dict for {tap loads} $tap_loads {
     lassign $tap region kind
     lassign [dict get $tap_point $region] x y
-    if {$kind in {registers spares}} {
-        set offset [expr {$kind eq "registers" ? 4 : 8}]
-        set net [add_buffer clk_tap_${region}_$kind $tap_master $x [expr {$y + [um $offset]}] \
+    if {$kind eq "registers"} {
+        set net [add_buffer clk_tap_${region}_registers $tap_master $x [expr {$y + [um 4]}] \
             [dict get $tap_root $region]]
         move_loads $loads $net
         lappend tap_nets $net
         lappend leaf_branches $net
+        continue
+    }
+    if {$kind eq "spares"} {
+        set net [add_buffer clk_tap_${region}_spares $tap_master $x [expr {$y + [um 8]}] \
+            [dict get $tap_root $region]]
+        set groups [spare_groups $region $loads]
+        for {set k 0} {$k < [llength $groups]} {incr k} {
+            set gated [add_spare_gate ${region}_$k [expr {$x + [um 12] * ($k + 1)}] [expr {$y + [um 8]}] $net]
+            move_loads [lindex $groups $k] $gated
+            lappend tap_nets $gated
+            lappend leaf_branches $gated
+        }
         continue
     }
 
@@ -586,10 +677,17 @@ proc add_pads {net count} {
     incr ::pad_count
     set input [odb::dbNet_create $block clk_pad$::pad_count]
     $input setSigType CLOCK
+    # The last pad takes the driver's master, so that the branch keeps its
+    # drive, and the pads ahead of it are small.
+    set last_master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf_* [$last_master getName]]} {
+        set last_master [[ord::get_db] findMaster sg13g2_buf_8]
+    }
     $driver disconnect
     $driver connect $input
     for {set i 1} {$i <= $count} {incr i} {
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::pad_master] clk_pad${::pad_count}_$i]
+        set master [expr {$i < $count ? [[ord::get_db] findMaster $::pad_master] : $last_master}]
+        set inst [odb::dbInst_create $block $master clk_pad${::pad_count}_$i]
         [input_iterm $inst] connect $input
         if {$i < $count} {
             set input [odb::dbNet_create $block clk_pad${::pad_count}_${i}_net]
@@ -603,7 +701,24 @@ proc add_pads {net count} {
     }
 }
 
+# The spare gates' enables are low ties, under which the timer sees no clock
+# on the spares. They are enabled while the branches are balanced, so that
+# the spares keep the latency that they have in shift mode and after an ECO.
+proc enable_spare_gates {high} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match clk_spare_gate_* $name] || [$inst findITerm GATE] eq "NULL"} {
+            continue
+        }
+        set tie [expr {$high ? "tiehi" : "tielo"}]
+        [$inst findITerm GATE] disconnect
+        [$inst findITerm GATE] connect [$block findNet ${name}_$tie]
+    }
+}
+
 proc balance_branches {} {
+    enable_spare_gates 1
     set_propagated_clock [all_clocks]
     for {set pass 1} {$pass <= $::pad_passes} {incr pass} {
         set latency [sink_latencies]
@@ -639,6 +754,7 @@ proc balance_branches {} {
         }
     }
     unset_propagated_clock [all_clocks]
+    enable_spare_gates 0
 }
 
 # ------------------------------------------------------------------------------
