@@ -362,7 +362,52 @@ proc take {kind function x y {clock ""}} {
     }
     dict set ::free $kind [lsearch -all -inline -not -exact [dict get $::free $kind] $best]
     lappend ::patch [list $function [$best getName] [[$best getMaster] getName]]
+    if {$kind eq "flop"} {
+        enable_spare_clock $best
+    }
     return $best
+}
+
+# A used spare flip-flop needs its tap's clock gate on: the gate's enable
+# moves from its low tie to the high tie beside it, in metal.
+proc enable_spare_clock {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return
+        }
+        set name [$driver getName]
+        if {[string match clk_spare_gate_* $name] && [$driver findITerm GATE] ne "NULL"} {
+            set enable [[$driver findITerm GATE] getNet]
+            set high   [[ord::get_db_block] findNet ${name}_high]
+            if {$high eq "NULL"} {
+                fail "spare clock gate $name has no high tie"
+            }
+            if {$enable ne $high} {
+                [$driver findITerm GATE] disconnect
+                [$driver findITerm GATE] connect $high
+                touch $enable
+                touch $high
+                lappend ::patch [list "clock gate of [$flop getName] on" $name sg13g2_slgcp_1]
+            }
+            return
+        }
+        set input ""
+        foreach pin {A CLK} {
+            set iterm [$driver findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                set input [$iterm getNet]
+                break
+            }
+        }
+        set net [expr {$input eq "" ? "NULL" : $input}]
+    }
 }
 
 # A pin that the patch leaves on its tie must read 0

@@ -537,9 +537,9 @@ proc add_spare_gate {name x y input_net} {
     $gate setPlacementStatus FIRM
     lappend ::held_buffers $gate
 
-    foreach {tie master pin} {tielo sg13g2_tielo L_LO tiehi sg13g2_tiehi L_HI} {
+    foreach {tie master pin level} {tielo sg13g2_tielo L_LO low tiehi sg13g2_tiehi L_HI high} {
         set cell [odb::dbInst_create $block [$db findMaster $master] clk_spare_gate_${name}_$tie]
-        set net  [odb::dbNet_create $block clk_spare_gate_${name}_$tie]
+        set net  [odb::dbNet_create $block clk_spare_gate_${name}_$level]
         [$cell findITerm $pin] connect $net
         $cell setLocation [expr {$x + [um 2]}] [expr {$y - [um 4]}]
         $cell setPlacementStatus PLACED
@@ -711,9 +711,9 @@ proc enable_spare_gates {high} {
         if {![string match clk_spare_gate_* $name] || [$inst findITerm GATE] eq "NULL"} {
             continue
         }
-        set tie [expr {$high ? "tiehi" : "tielo"}]
+        set level [expr {$high ? "high" : "low"}]
         [$inst findITerm GATE] disconnect
-        [$inst findITerm GATE] connect [$block findNet ${name}_$tie]
+        [$inst findITerm GATE] connect [$block findNet ${name}_$level]
     }
 }
 
