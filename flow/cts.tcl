@@ -910,6 +910,114 @@ proc split_spread_leaves {} {
     utl::info FLW 410 "Split $split clock leaves with registers far apart"
 }
 
+# The tree builder sizes its last level for the longest wire that it may
+# meet, so most leaf buffers are sg13g2_buf_16 or sg13g2_buf_8 for eight
+# flip-flops within 100 um, and their internal power follows their size. A
+# leaf buffer whose sinks are all registers, gates or SRAMs takes sg13g2_buf_4
+# when its net spans at most 120 um, and sg13g2_buf_8 up to 300 um. A branch
+# whose latest sink then ends later than the latest sink of the whole tree
+# before the change gets its buffers back, so that the balancing target and
+# the spread of the latest branches stay as built.
+proc leaf_buffers_under {net} {
+    set leaves {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets current]
+        foreach load [loads_of $current] {
+            set inst [$load getInst]
+            if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[output_iterm $inst] getNet]
+            if {$output eq "NULL"} {
+                continue
+            }
+            lappend nets $output
+            if {[string match clkbuf_* [$inst getName]]} {
+                lappend leaves $inst
+            }
+        }
+    }
+    return $leaves
+}
+
+proc leaf_size {inst} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set master [[$inst getMaster] getName]
+    if {$master ni {sg13g2_buf_8 sg13g2_buf_16}} {
+        return $master
+    }
+    lassign [centre_of $inst] x0 y0
+    set x1 $x0
+    set y1 $y0
+    foreach load [loads_of [[output_iterm $inst] getNet]] {
+        set sink [$load getInst]
+        if {![[$sink getMaster] isSequential] && ![string match sg13g2_*gcp_* [[$sink getMaster] getName]] &&
+            [[$sink getMaster] getType] ne "BLOCK"} {
+            return $master
+        }
+        lassign [centre_of $sink] x y
+        set x0 [expr {min($x0, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set x1 [expr {max($x1, $x)}]
+        set y1 [expr {max($y1, $y)}]
+    }
+    set span [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}]
+    if {$span <= 120} {
+        return sg13g2_buf_4
+    }
+    if {$span <= 300} {
+        return sg13g2_buf_8
+    }
+    return $master
+}
+
+proc downsize_leaf_buffers {} {
+    set db [ord::get_db]
+    enable_spare_gates 1
+    set_propagated_clock [all_clocks]
+
+    set latency [sink_latencies]
+    set target -1e9
+    foreach net $::leaf_branches {
+        set target [expr {max($target, [lindex [branch_range $net $latency] 1])}]
+    }
+
+    set swapped [dict create]
+    foreach net $::leaf_branches {
+        foreach inst [leaf_buffers_under $net] {
+            set master [[$inst getMaster] getName]
+            set size   [leaf_size $inst]
+            if {$size ne $master} {
+                $inst swapMaster [$db findMaster $size]
+                dict lappend swapped [$net getName] [list $inst $master]
+            }
+        }
+    }
+
+    set latency [sink_latencies]
+    set kept 0
+    set restored 0
+    dict for {name changes} $swapped {
+        set net [[ord::get_db_block] findNet $name]
+        if {[lindex [branch_range $net $latency] 1] > $target} {
+            foreach change $changes {
+                lassign $change inst master
+                $inst swapMaster [$db findMaster $master]
+            }
+            incr restored [llength $changes]
+        } else {
+            incr kept [llength $changes]
+        }
+    }
+    utl::info FLW 412 [format "Leaf clock buffers made smaller: %d, restored in branches past %.3f ns: %d" \
+        $kept $target $restored]
+
+    unset_propagated_clock [all_clocks]
+    enable_spare_gates 0
+}
+
 # The tree builder splits -clk_nets at spaces and looks each name up as
 # written, so the list is joined without Tcl quoting.
 set ::env(CTS_ARGS) [list \
@@ -945,6 +1053,7 @@ if {[info commands build_clock_tree] eq ""} {
         }
         split_wide_clock_nets
         split_spread_leaves
+        downsize_leaf_buffers
         balance_branches
     }
 }
