@@ -262,6 +262,14 @@ proc buffer_gate {inst} {
     foreach load [loads_of $gated] {
         dict lappend parts [region_of [$load getInst]] $load
     }
+    if {[dict exists $parts centre]} {
+        set halves [split_at_gap [dict get $parts centre] 400]
+        if {[llength $halves] == 2} {
+            dict unset parts centre
+            dict set parts centre [lindex $halves 0]
+            dict set parts centre2 [lindex $halves 1]
+        }
+    }
     set master [expr {[dict size $parts] < 2 ? $::gate_buffer_master : $::trunk_master}]
 
     set local [odb::dbNet_create $block [$gated getName]_local]
@@ -286,7 +294,8 @@ proc buffer_gate {inst} {
         set from [list $x $y]
         set net  $gated
         set leg  0
-        foreach corner [concat [corners_towards $region $from $point] [list $point]] {
+        set towards [expr {$region eq "centre2" ? "centre" : $region}]
+        foreach corner [concat [corners_towards $towards $from $point] [list $point]] {
             incr leg
             if {[dict exists $reached $corner]} {
                 set net [dict get $reached $corner]
@@ -300,6 +309,39 @@ proc buffer_gate {inst} {
         lappend nets $net
     }
     return $nets
+}
+
+# A gated net's registers in the centre region that leave a gap of more than
+# the given distance along their longer side are split there. Under one
+# subtree, such a group (u_in_buffer/pop_clk in r23, 18 registers from
+# x = 787 to 1,980 um) spread its sinks over 0.46 ns, which sets the skew.
+proc split_at_gap {loads limit} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {[llength $loads] < 2} {
+        return [list $loads]
+    }
+    set xs [lmap iterm $loads {lindex [centre_of [$iterm getInst]] 0}]
+    set ys [lmap iterm $loads {lindex [centre_of [$iterm getInst]] 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis   [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index 0 [lmap iterm $loads {
+        list [lindex [centre_of [$iterm getInst]] $axis] $iterm
+    }]]
+    set gap 0
+    set cut 0
+    for {set k 1} {$k < [llength $sorted]} {incr k} {
+        set step [expr {[lindex $sorted $k 0] - [lindex $sorted [expr {$k - 1}] 0]}]
+        if {$step > $gap} {
+            set gap $step
+            set cut $k
+        }
+    }
+    if {$gap <= $limit * $dbu} {
+        return [list $loads]
+    }
+    return [list [lmap entry [lrange $sorted 0 [expr {$cut - 1}]] {lindex $entry 1}] \
+                 [lmap entry [lrange $sorted $cut end] {lindex $entry 1}]]
 }
 
 # A run into a channel from outside its band turns twice at the column mouth,
@@ -916,8 +958,9 @@ proc split_spread_leaves {} {
 # leaf buffer whose sinks are all registers, gates or SRAMs takes sg13g2_buf_4
 # when its net spans at most 120 um, and sg13g2_buf_8 up to 300 um. A branch
 # whose latest sink then ends later than the latest sink of the whole tree
-# before the change gets its buffers back, so that the balancing target and
-# the spread of the latest branches stay as built.
+# before the change, or whose sinks spread further apart than those of the
+# widest branch, gets its buffers back, so that the balancing target and the
+# widest spread stay as built.
 proc leaf_buffers_under {net} {
     set leaves {}
     set nets [list $net]
@@ -980,9 +1023,13 @@ proc downsize_leaf_buffers {} {
 
     set latency [sink_latencies]
     set target -1e9
+    set spread [dict create]
     foreach net $::leaf_branches {
-        set target [expr {max($target, [lindex [branch_range $net $latency] 1])}]
+        lassign [branch_range $net $latency] earliest latest
+        set target [expr {max($target, $latest)}]
+        dict set spread [$net getName] [expr {$latest - $earliest}]
     }
+    set widest [tcl::mathfunc::max {*}[dict values $spread]]
 
     set swapped [dict create]
     foreach net $::leaf_branches {
@@ -1001,7 +1048,8 @@ proc downsize_leaf_buffers {} {
     set restored 0
     dict for {name changes} $swapped {
         set net [[ord::get_db_block] findNet $name]
-        if {[lindex [branch_range $net $latency] 1] > $target} {
+        lassign [branch_range $net $latency] earliest latest
+        if {$latest > $target || $latest - $earliest > $widest} {
             foreach change $changes {
                 lassign $change inst master
                 $inst swapMaster [$db findMaster $master]
@@ -1011,7 +1059,7 @@ proc downsize_leaf_buffers {} {
             incr kept [llength $changes]
         }
     }
-    utl::info FLW 412 [format "Leaf clock buffers made smaller: %d, restored in branches past %.3f ns: %d" \
+    utl::info FLW 412 [format "Leaf clock buffers made smaller: %d, restored in branches that end past %.3f ns or spread further: %d" \
         $kept $target $restored]
 
     unset_propagated_clock [all_clocks]
