@@ -17,13 +17,13 @@ set sram_master          RM_IHPSG13_1P_1024x64_c2_bm_bist
 set trunk_master         sg13g2_buf_16
 set tap_master           sg13g2_buf_8
 set gate_buffer_master   sg13g2_buf_8
-set pad_master           sg13g2_buf_8
+set pad_master           sg13g2_buf_2
 set bank_inverter_master sg13g2_inv_8
 
 # Distances in um, pad stage in ns
 set trunk_pitch          1000
 set subtree_pitch        150
-set pad_stage            0.10
+set pad_stage            0.12
 set pad_passes           3
 
 set cts_dbu              $dbu
@@ -262,6 +262,14 @@ proc buffer_gate {inst} {
     foreach load [loads_of $gated] {
         dict lappend parts [region_of [$load getInst]] $load
     }
+    if {[dict exists $parts centre]} {
+        set halves [split_at_gap [dict get $parts centre] 400]
+        if {[llength $halves] == 2} {
+            dict unset parts centre
+            dict set parts centre [lindex $halves 0]
+            dict set parts centre2 [lindex $halves 1]
+        }
+    }
     set master [expr {[dict size $parts] < 2 ? $::gate_buffer_master : $::trunk_master}]
 
     set local [odb::dbNet_create $block [$gated getName]_local]
@@ -286,7 +294,8 @@ proc buffer_gate {inst} {
         set from [list $x $y]
         set net  $gated
         set leg  0
-        foreach corner [concat [corners_towards $region $from $point] [list $point]] {
+        set towards [expr {$region eq "centre2" ? "centre" : $region}]
+        foreach corner [concat [corners_towards $towards $from $point] [list $point]] {
             incr leg
             if {[dict exists $reached $corner]} {
                 set net [dict get $reached $corner]
@@ -300,6 +309,39 @@ proc buffer_gate {inst} {
         lappend nets $net
     }
     return $nets
+}
+
+# A gated net's registers in the centre region that leave a gap of more than
+# the given distance along their longer side are split there. Under one
+# subtree, such a group (u_in_buffer/pop_clk in r23, 18 registers from
+# x = 787 to 1,980 um) spread its sinks over 0.46 ns, which sets the skew.
+proc split_at_gap {loads limit} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {[llength $loads] < 2} {
+        return [list $loads]
+    }
+    set xs [lmap iterm $loads {lindex [centre_of [$iterm getInst]] 0}]
+    set ys [lmap iterm $loads {lindex [centre_of [$iterm getInst]] 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis   [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index 0 [lmap iterm $loads {
+        list [lindex [centre_of [$iterm getInst]] $axis] $iterm
+    }]]
+    set gap 0
+    set cut 0
+    for {set k 1} {$k < [llength $sorted]} {incr k} {
+        set step [expr {[lindex $sorted $k 0] - [lindex $sorted [expr {$k - 1}] 0]}]
+        if {$step > $gap} {
+            set gap $step
+            set cut $k
+        }
+    }
+    if {$gap <= $limit * $dbu} {
+        return [list $loads]
+    }
+    return [list [lmap entry [lrange $sorted 0 [expr {$cut - 1}]] {lindex $entry 1}] \
+                 [lmap entry [lrange $sorted $cut end] {lindex $entry 1}]]
 }
 
 # A run into a channel from outside its band turns twice at the column mouth,
@@ -474,17 +516,108 @@ foreach iterm $gates {
     dict lappend tap_loads "[nearest_tap [$iterm getInst]] gates" $iterm
 }
 
+# ------------------------------------------------------------------------------
+# Spare clock gates
+# ------------------------------------------------------------------------------
+# Spare flip-flops are clocked only once an ECO uses them. Each group of them
+# hangs on a clock gate whose enable is a low tie, with a high tie beside it
+# that a metal-only ECO connects instead, and whose test enable is scan_en, so
+# that the spares still shift. The centre region's spares are split into
+# quadrants about their middle, so that an ECO turns on only the quadrant that
+# it uses.
+proc spare_groups {region loads} {
+    if {$region ne "centre"} {
+        return [list $loads]
+    }
+    lassign [middle_of $loads] x y
+    set groups [dict create 0 {} 1 {} 2 {} 3 {}]
+    foreach iterm $loads {
+        lassign [centre_of [$iterm getInst]] load_x load_y
+        dict lappend groups [expr {($load_x >= $x) + 2 * ($load_y >= $y)}] $iterm
+    }
+    return [lmap k {0 1 2 3} {dict get $groups $k}]
+}
+
+# The scan-enable net with a free load that lies nearest a point
+proc scan_enable_near {x y} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm scan_en] getNet]]
+    set best NULL
+    set best_distance 1e18
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        set loads [loads_of $net]
+        if {[llength $loads] < 8 && [driver_of $net] ne "NULL"} {
+            lassign [centre_of [[driver_of $net] getInst]] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        foreach load $loads {
+            set inst [$load getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend nets [[output_iterm $inst] getNet]
+            }
+        }
+    }
+    if {$best eq "NULL"} {
+        utl::error FLW 411 "No scan-enable net with a free load for a spare clock gate"
+    }
+    return $best
+}
+
+# Adds a gate and its buffer at (x, y) below a net, and returns the gated net
+proc add_spare_gate {name x y input_net} {
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set gate  [odb::dbInst_create $block [$db findMaster sg13g2_slgcp_1] clk_spare_gate_$name]
+    [$gate findITerm CLK] connect $input_net
+    [$gate findITerm SCE] connect [scan_enable_near $x $y]
+    $gate setLocation $x $y
+    $gate setPlacementStatus FIRM
+    lappend ::held_buffers $gate
+
+    foreach {tie master pin level} {tielo sg13g2_tielo L_LO low tiehi sg13g2_tiehi L_HI high} {
+        set cell [odb::dbInst_create $block [$db findMaster $master] clk_spare_gate_${name}_$tie]
+        set net  [odb::dbNet_create $block clk_spare_gate_${name}_$level]
+        [$cell findITerm $pin] connect $net
+        $cell setLocation [expr {$x + [um 2]}] [expr {$y - [um 4]}]
+        $cell setPlacementStatus PLACED
+        if {$tie eq "tielo"} {
+            [$gate findITerm GATE] connect $net
+        }
+    }
+
+    set local [odb::dbNet_create $block clk_spare_gate_${name}_local]
+    $local setSigType CLOCK
+    [$gate findITerm GCLK] connect $local
+    return [add_buffer clk_tap_${name}_spares $::tap_master [expr {$x + [um 6]}] $y $local]
+}
+
 set tap_nets {}
 dict for {tap loads} $tap_loads {
     lassign $tap region kind
     lassign [dict get $tap_point $region] x y
-    if {$kind in {registers spares}} {
-        set offset [expr {$kind eq "registers" ? 4 : 8}]
-        set net [add_buffer clk_tap_${region}_$kind $tap_master $x [expr {$y + [um $offset]}] \
+    if {$kind eq "registers"} {
+        set net [add_buffer clk_tap_${region}_registers $tap_master $x [expr {$y + [um 4]}] \
             [dict get $tap_root $region]]
         move_loads $loads $net
         lappend tap_nets $net
         lappend leaf_branches $net
+        continue
+    }
+    if {$kind eq "spares"} {
+        set net [add_buffer clk_tap_${region}_spares $tap_master $x [expr {$y + [um 8]}] \
+            [dict get $tap_root $region]]
+        set groups [spare_groups $region $loads]
+        for {set k 0} {$k < [llength $groups]} {incr k} {
+            set gated [add_spare_gate ${region}_$k [expr {$x + [um 12] * ($k + 1)}] [expr {$y + [um 8]}] $net]
+            move_loads [lindex $groups $k] $gated
+            lappend tap_nets $gated
+            lappend leaf_branches $gated
+        }
         continue
     }
 
@@ -586,10 +719,17 @@ proc add_pads {net count} {
     incr ::pad_count
     set input [odb::dbNet_create $block clk_pad$::pad_count]
     $input setSigType CLOCK
+    # The last pad takes the driver's master, so that the branch keeps its
+    # drive, and the pads ahead of it are small.
+    set last_master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf_* [$last_master getName]]} {
+        set last_master [[ord::get_db] findMaster sg13g2_buf_8]
+    }
     $driver disconnect
     $driver connect $input
     for {set i 1} {$i <= $count} {incr i} {
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::pad_master] clk_pad${::pad_count}_$i]
+        set master [expr {$i < $count ? [[ord::get_db] findMaster $::pad_master] : $last_master}]
+        set inst [odb::dbInst_create $block $master clk_pad${::pad_count}_$i]
         [input_iterm $inst] connect $input
         if {$i < $count} {
             set input [odb::dbNet_create $block clk_pad${::pad_count}_${i}_net]
@@ -603,7 +743,24 @@ proc add_pads {net count} {
     }
 }
 
+# The spare gates' enables are low ties, under which the timer sees no clock
+# on the spares. They are enabled while the branches are balanced, so that
+# the spares keep the latency that they have in shift mode and after an ECO.
+proc enable_spare_gates {high} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match clk_spare_gate_* $name] || [$inst findITerm GATE] eq "NULL"} {
+            continue
+        }
+        set level [expr {$high ? "high" : "low"}]
+        [$inst findITerm GATE] disconnect
+        [$inst findITerm GATE] connect [$block findNet ${name}_$level]
+    }
+}
+
 proc balance_branches {} {
+    enable_spare_gates 1
     set_propagated_clock [all_clocks]
     for {set pass 1} {$pass <= $::pad_passes} {incr pass} {
         set latency [sink_latencies]
@@ -639,6 +796,7 @@ proc balance_branches {} {
         }
     }
     unset_propagated_clock [all_clocks]
+    enable_spare_gates 0
 }
 
 # ------------------------------------------------------------------------------
@@ -794,6 +952,120 @@ proc split_spread_leaves {} {
     utl::info FLW 410 "Split $split clock leaves with registers far apart"
 }
 
+# The tree builder sizes its last level for the longest wire that it may
+# meet, so most leaf buffers are sg13g2_buf_16 or sg13g2_buf_8 for eight
+# flip-flops within 100 um, and their internal power follows their size. A
+# leaf buffer whose sinks are all registers, gates or SRAMs takes sg13g2_buf_4
+# when its net spans at most 120 um, and sg13g2_buf_8 up to 300 um. A branch
+# whose latest sink then ends later than the latest sink of the whole tree
+# before the change, or whose sinks spread further apart than those of the
+# widest branch, gets its buffers back, so that the balancing target and the
+# widest spread stay as built.
+proc leaf_buffers_under {net} {
+    set leaves {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets current]
+        foreach load [loads_of $current] {
+            set inst [$load getInst]
+            if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[output_iterm $inst] getNet]
+            if {$output eq "NULL"} {
+                continue
+            }
+            lappend nets $output
+            if {[string match clkbuf_* [$inst getName]]} {
+                lappend leaves $inst
+            }
+        }
+    }
+    return $leaves
+}
+
+proc leaf_size {inst} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set master [[$inst getMaster] getName]
+    if {$master ni {sg13g2_buf_8 sg13g2_buf_16}} {
+        return $master
+    }
+    lassign [centre_of $inst] x0 y0
+    set x1 $x0
+    set y1 $y0
+    foreach load [loads_of [[output_iterm $inst] getNet]] {
+        set sink [$load getInst]
+        if {![[$sink getMaster] isSequential] && ![string match sg13g2_*gcp_* [[$sink getMaster] getName]] &&
+            [[$sink getMaster] getType] ne "BLOCK"} {
+            return $master
+        }
+        lassign [centre_of $sink] x y
+        set x0 [expr {min($x0, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set x1 [expr {max($x1, $x)}]
+        set y1 [expr {max($y1, $y)}]
+    }
+    set span [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}]
+    if {$span <= 120} {
+        return sg13g2_buf_4
+    }
+    if {$span <= 300} {
+        return sg13g2_buf_8
+    }
+    return $master
+}
+
+proc downsize_leaf_buffers {} {
+    set db [ord::get_db]
+    enable_spare_gates 1
+    set_propagated_clock [all_clocks]
+
+    set latency [sink_latencies]
+    set target -1e9
+    set spread [dict create]
+    foreach net $::leaf_branches {
+        lassign [branch_range $net $latency] earliest latest
+        set target [expr {max($target, $latest)}]
+        dict set spread [$net getName] [expr {$latest - $earliest}]
+    }
+    set widest [tcl::mathfunc::max {*}[dict values $spread]]
+
+    set swapped [dict create]
+    foreach net $::leaf_branches {
+        foreach inst [leaf_buffers_under $net] {
+            set master [[$inst getMaster] getName]
+            set size   [leaf_size $inst]
+            if {$size ne $master} {
+                $inst swapMaster [$db findMaster $size]
+                dict lappend swapped [$net getName] [list $inst $master]
+            }
+        }
+    }
+
+    set latency [sink_latencies]
+    set kept 0
+    set restored 0
+    dict for {name changes} $swapped {
+        set net [[ord::get_db_block] findNet $name]
+        lassign [branch_range $net $latency] earliest latest
+        if {$latest > $target || $latest - $earliest > $widest} {
+            foreach change $changes {
+                lassign $change inst master
+                $inst swapMaster [$db findMaster $master]
+            }
+            incr restored [llength $changes]
+        } else {
+            incr kept [llength $changes]
+        }
+    }
+    utl::info FLW 412 [format "Leaf clock buffers made smaller: %d, restored in branches that end past %.3f ns or spread further: %d" \
+        $kept $target $restored]
+
+    unset_propagated_clock [all_clocks]
+    enable_spare_gates 0
+}
+
 # The tree builder splits -clk_nets at spaces and looks each name up as
 # written, so the list is joined without Tcl quoting.
 set ::env(CTS_ARGS) [list \
@@ -829,6 +1101,7 @@ if {[info commands build_clock_tree] eq ""} {
         }
         split_wide_clock_nets
         split_spread_leaves
+        downsize_leaf_buffers
         balance_branches
     }
 }
