@@ -159,6 +159,12 @@ parts "Algoritmo de Arredondamento" and "Algoritmo de Detecção de Overflow".
 Because G never exceeds 4,096, the clamp cannot act. It is kept, and the RTL
 carries an assertion that it never acts.
 
+With G = 4,096 the product is I x 2^12, and rnd returns I exactly for every
+sample, -32,768 included, so an unflagged channel leaves the multiplier as it
+entered. The RTL bypasses the multiplier for such a channel (section 15.2),
+which gives the same output bit for bit, and asserts that every bypassed
+channel has G = 4,096.
+
 2.5 Counts
 ==========
 
@@ -1061,3 +1067,46 @@ A_WEN     0.1797      0.1797
 The expected saving is 6.2 mW (run record r22), of which 5.9 mW is in the
 SRAMs and about 0.3 mW in the 168 log-magnitude registers of the row
 statistics and the 128 statistics data registers of the cube control.
+
+15.3 Excision side path and rescale bypass
+==========================================
+
+Data, valid bits, raise tags, row and segment marks, flags and counts move
+with every advance, as in release 1.2. The side path, which forms the flags,
+the target and the gains, serves raised rows alone. Each side stage has its own
+clock gate, enabled by advance and the raise tag of the cell that enters the
+stage, so a side stage holds while unraised cells pass and the last cell of a
+raised row still gets through every side stage behind them. The RTL asserts
+that a side stage holds only for a cell that is not raised.
+
+Each rescale unit takes its channel's flag at stage 4 as a scale tag. An
+unflagged sample enters the carry-save tree as zero, the partial-product
+registers hold, and a delayed copy of the sample enters the quotient register,
+sign-extended, in place of the final sum. The select sits directly before that
+register, and saturation passes the copy unchanged. The zero is applied to the
+sample rather than to the gain, because the Booth selects are the slower input
+of the first multiplier stage. The gains hold in unraised rows, which is safe
+because every sample of such a row is bypassed. The latency stays seven stages
+for every sample.
+
+The registers whose clock changes are listed in the following table, summed
+over the four channels.
+
+====== =================================================== ===== ==========================
+Stage  Registers                                           Bits  Clocked for
+====== =================================================== ===== ==========================
+1      floor, TARGET_MARGIN, REF_FLOOR                     30    raised cell entering
+1      log-magnitude stage 1                               132   raised cell entering
+2      flag limit, REF_FLOOR                               21    raised cell entering
+2      log-magnitudes                                      40    raised cell entering
+3      target, log-magnitudes                              50    raised cell entering
+4      gains                                               52    raised cell entering
+5      partial products                                    280   flagged sample entering
+5      delayed samples and scale tags (added)              132   every advance
+====== =================================================== ===== ==========================
+
+A cell of an unraised row thus leaves 605 registers unclocked and clocks 132
+added ones, 473 fewer of the 1,594 excision registers. The change adds eight
+clock gates, four for the side stages and one for the partial products of each
+rescale unit. In the bench's workload run the side gates are enabled in 8.6%
+of the cycles and the partial-product gates in 8.5%.

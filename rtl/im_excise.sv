@@ -143,6 +143,37 @@ module im_excise (
     .gated_clk (tail_clk)
   );
 
+  // The side path (log-magnitudes, floors, margins, flag limit, target and
+  // gain) serves raised rows only. Each side stage has its own gate, enabled
+  // by the raise tag of the cell that enters it, so that the last cell of a
+  // raised row still gets through every side stage behind unraised cells.
+  logic       stage1_raised;
+  logic       stage2_raised;
+  logic       stage3_raised;
+  logic [4:1] side_enable;
+  logic [4:1] side_clk;
+
+  assign side_enable = {stage3_raised, stage2_raised, stage1_raised, in_raised} & {4{advance}};
+
+  for (genvar stage = 1; stage <= 4; stage++) begin : side_block
+    im_clock_gate side_gate (
+      .clk       (clk),
+      .enable    (side_enable[stage]),
+      .scan_en   (scan_en),
+      .gated_clk (side_clk[stage])
+    );
+  end
+
+  // side stages hold only for cells that are not raised
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      assert (side_enable[1] || !in_raised);
+      assert (side_enable[2] || !stage1_raised);
+      assert (side_enable[3] || !stage2_raised);
+      assert (side_enable[4] || !stage3_raised);
+    end
+  end
+
   // ==========================================================================
   // Valid bits
   // ==========================================================================
@@ -169,8 +200,8 @@ module im_excise (
     im_log_magnitude log_unit (
       .clk           (clk),
       .scan_en       (scan_en),
-      .stage1_enable (advance),
-      .stage2_enable (advance),
+      .stage1_enable (side_enable[1]),
+      .stage2_enable (side_enable[2]),
       .sample        (in_data[32 * channel +: 32]),
       .log_mag       (log_mag[channel])
     );
@@ -179,35 +210,39 @@ module im_excise (
   logic [127:0] stage1_data;
   logic [9:0]   stage1_floor;
   logic [9:0]   stage1_target_margin;
-  logic         stage1_raised;
   logic [9:0]   stage1_ref_floor;
   logic         stage1_row_first;
   logic         stage1_segment_last;
 
   always_ff @(posedge stage1_clk) begin
-    stage1_data          <= in_data;
+    stage1_data         <= in_data;
+    stage1_raised       <= in_raised;
+    stage1_row_first    <= in_row_first;
+    stage1_segment_last <= in_segment_last;
+  end
+
+  always_ff @(posedge side_clk[1]) begin
     stage1_floor         <= in_floor;
     stage1_target_margin <= in_target_margin;
-    stage1_raised        <= in_raised;
     stage1_ref_floor     <= in_ref_floor;
-    stage1_row_first     <= in_row_first;
-    stage1_segment_last  <= in_segment_last;
   end
 
   logic [127:0] stage2_data;
   logic [10:0]  stage2_flag_limit;
-  logic         stage2_raised;
   logic [9:0]   stage2_ref_floor;
   logic         stage2_row_first;
   logic         stage2_segment_last;
 
   always_ff @(posedge stage2_clk) begin
     stage2_data         <= stage1_data;
-    stage2_flag_limit   <= {1'b0, stage1_floor} + {1'b0, stage1_target_margin};
     stage2_raised       <= stage1_raised;
-    stage2_ref_floor    <= stage1_ref_floor;
     stage2_row_first    <= stage1_row_first;
     stage2_segment_last <= stage1_segment_last;
+  end
+
+  always_ff @(posedge side_clk[2]) begin
+    stage2_flag_limit <= {1'b0, stage1_floor} + {1'b0, stage1_target_margin};
+    stage2_ref_floor  <= stage1_ref_floor;
   end
 
   // ==========================================================================
@@ -264,20 +299,22 @@ module im_excise (
   logic [3:0]   stage3_flag;
   logic [9:0]   stage3_target;
   logic [9:0]   stage3_log_mag [4];
-  logic         stage3_raised;
   logic         stage3_row_first;
   logic         stage3_segment_last;
 
   always_ff @(posedge stage3_clk) begin
     stage3_data         <= stage2_data;
     stage3_flag         <= flag;
-    stage3_target       <= target;
-    for (int channel = 0; channel < 4; channel++) begin
-      stage3_log_mag[channel] <= log_mag[channel];
-    end
     stage3_raised       <= stage2_raised;
     stage3_row_first    <= stage2_row_first;
     stage3_segment_last <= stage2_segment_last;
+  end
+
+  always_ff @(posedge side_clk[3]) begin
+    stage3_target <= target;
+    for (int channel = 0; channel < 4; channel++) begin
+      stage3_log_mag[channel] <= log_mag[channel];
+    end
   end
 
   // ==========================================================================
@@ -305,6 +342,9 @@ module im_excise (
 
   always_ff @(posedge stage4_clk) begin
     stage4_data <= stage3_data;
+  end
+
+  always_ff @(posedge side_clk[4]) begin
     for (int channel = 0; channel < 4; channel++) begin
       stage4_gain[channel] <= gain[channel];
     end
@@ -313,20 +353,6 @@ module im_excise (
   // ==========================================================================
   // Stages 5 to 7: rescale
   // ==========================================================================
-
-  logic [7:0] clamped;
-
-  for (genvar channel = 0; channel < 4; channel++) begin : rescale_block
-    im_rescale rescale_unit (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .advance (advance),
-      .sample  (stage4_data[32 * channel +: 32]),
-      .gain    (stage4_gain[channel]),
-      .result  (out_data[32 * channel +: 32]),
-      .clamped (clamped[2 * channel +: 2])
-    );
-  end
 
   logic [3:0] flag_delayed [4:STAGES];
 
@@ -339,10 +365,46 @@ module im_excise (
 
   assign out_flag = flag_delayed[STAGES];
 
+  // Unflagged samples go around the multiplier inside im_rescale to save
+  // power. The multiplier would return them unchanged, and stage4_gain may
+  // still hold an earlier row's gain when they pass.
+  logic [7:0] clamped;
+
+  for (genvar channel = 0; channel < 4; channel++) begin : rescale_block
+    im_rescale rescale_unit (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .advance (advance),
+      .scale   (flag_delayed[4][channel]),
+      .sample  (stage4_data[32 * channel +: 32]),
+      .gain    (stage4_gain[channel]),
+      .result  (out_data[32 * channel +: 32]),
+      .clamped (clamped[2 * channel +: 2])
+    );
+  end
+
   // saturation never acts
   always_ff @(posedge clk) begin
     if (advance && valid[STAGES - 1]) begin
       assert (clamped == 8'd0);
+    end
+  end
+
+  // stage 4 gain of every channel, for the checks only
+  logic [12:0] checked_gain [4];
+
+  always_ff @(posedge stage4_clk) begin
+    checked_gain <= gain;
+  end
+
+  // bypassed channels have a gain of 1.0
+  always_ff @(posedge clk) begin
+    if (advance && valid[4]) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        if (!flag_delayed[4][channel]) begin
+          assert (checked_gain[channel] == 13'd4096);
+        end
+      end
     end
   end
 

@@ -6,19 +6,38 @@ module im_rescale (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        advance,
+  input  logic        scale,
   input  logic [31:0] sample,
   input  logic [12:0] gain,
   output logic [31:0] result,
   output logic [1:0]  clamped
 );
 
+  // ==========================================================================
+  // Stage clocks
+  // ==========================================================================
+
+  // The partial products move only for a sample that is scaled. A sample
+  // that is not must have a gain of 4096, and goes around the multiplier,
+  // which then holds.
   logic stage_clk;
+  logic product_clk;
+  logic product_enable;
+
+  assign product_enable = advance && scale;
 
   im_clock_gate stage_gate (
     .clk       (clk),
     .enable    (advance),
     .scan_en   (scan_en),
     .gated_clk (stage_clk)
+  );
+
+  im_clock_gate product_gate (
+    .clk       (clk),
+    .enable    (product_enable),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
   );
 
   // ==========================================================================
@@ -55,6 +74,18 @@ module im_rescale (
   end
 
   // ==========================================================================
+  // Bypass
+  // ==========================================================================
+
+  logic [31:0] sample_delayed;
+  logic        scale_delayed;
+
+  always_ff @(posedge stage_clk) begin
+    sample_delayed <= sample;
+    scale_delayed  <= scale;
+  end
+
+  // ==========================================================================
   // Multipliers
   // ==========================================================================
 
@@ -63,7 +94,10 @@ module im_rescale (
     logic [16:0] term [7];
     logic [28:0] row  [7];
 
-    assign value = sample[16 * lane +: 16];
+    // A bypassed sample reaches the tree as zero, which keeps the tree at rest
+    // while the sample changes. The zero is applied to the value rather than to
+    // the gain, because the Booth selects are the slower input of each term.
+    assign value = scale ? sample[16 * lane +: 16] : 16'd0;
 
     // Rows carry an inverted sign bit and a constant one above it instead of
     // a sign extension (row 0 uses the equivalent ~s s s), and each negation
@@ -124,19 +158,27 @@ module im_rescale (
 
     assign low_sum = 13'(tree_sum[11:0]) + 13'(tree_carry[11:0]);
 
-    always_ff @(posedge stage_clk) begin
+    always_ff @(posedge product_clk) begin
       partial_sum   <= tree_sum[28:12];
       partial_carry <= tree_carry[28:12];
       partial_low   <= low_sum[12];
     end
 
-    // final sum
+    // final sum or bypass
+    logic [15:0] bypass_value;
     logic [16:0] quotient;
 
-    assign product = {partial_sum, 1'b1} + {partial_carry, partial_low};
+    assign product      = {partial_sum, 1'b1} + {partial_carry, partial_low};
+    assign bypass_value = sample_delayed[16 * lane +: 16];
 
+    // The bypassed value enters sign-extended, so the saturation below leaves
+    // it as it is.
     always_ff @(posedge stage_clk) begin
-      quotient <= product[17:1];
+      if (scale_delayed) begin
+        quotient <= product[17:1];
+      end else begin
+        quotient <= {bypass_value[15], bypass_value};
+      end
     end
 
     // saturation
