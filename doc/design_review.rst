@@ -237,11 +237,11 @@ with the test or run that answers it.
 |       | suppressing its read could drop the row-last |          | datapath are suppressed. Valid, slot and | comparison with release  |
 |       | mark and the floor.                          |          | row-last mark move as before.            | 1.2 RTL on every cycle   |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
-| P7    | A gated spare flip-flop used by a metal-only | high     | The gate's enable has a high tie beside  | equiv and bench of       |
-|       | ECO never sees a clock.                      |          | its low tie, and the metal-only ECO moves| minnow_im_metal          |
+| P7    | A gated spare flip-flop used by a metal-only | high     | The gate's enable pin has a high tie     | equiv and bench of       |
+|       | ECO never sees a clock.                      |          | beside it, and the metal-only ECO moves  | minnow_im_metal          |
 |       |                                              |          | the enable to it for each used spare.    |                          |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
-| P8    | Spare flip-flops behind a gate held off no   | medium   | The gates' test enable is scan_en.       | scan shift simulation of |
+| P8    | Spare flip-flops behind a gate held off no   | medium   | The gate opens while scan_en is high.    | scan shift simulation of |
 |       | longer shift in test.                        |          |                                          | all eight chains         |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
 | P9    | Smaller leaf clock buffers widen the spread  | medium   | A branch whose latest sink would end     | clock report at each     |
@@ -253,7 +253,9 @@ with the test or run that answers it.
 |       | branch net, overshoot their 0.1 ns step and  |          | driver's master.                         | tree log                 |
 |       | raise the tree's latest sink.                |          |                                          |                          |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
-| P11   | The timer sees no clock on spares behind a   | low      | Spare gates are enabled while branches   | balancing passes in the  |
-|       | low tie, so balancing pads their branches    |          | are balanced, and return to the low tie. | tree log                 |
-|       | without bound.                               |          |                                          |                          |
+| P11   | The timer takes a gate whose enable pin is a | medium   | The enable pin takes scan_en and the     | constrained check of     |
+|       | constant 0 as a stopped clock, whatever its  |          | test pin a low tie, which opens the gate | minnow_im                |
+|       | test pin, so the spares and the 86 scan      |          | in shift mode as before.                 |                          |
+|       | cells after them go untimed in shift mode    |          |                                          |                          |
+|       | (r23, with the tie on the enable pin).       |          |                                          |                          |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+

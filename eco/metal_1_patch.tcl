@@ -369,7 +369,7 @@ proc take {kind function x y {clock ""}} {
 }
 
 # A used spare flip-flop needs its tap's clock gate on: the gate's enable
-# moves from its low tie to the high tie beside it, in metal.
+# moves from scan_en to the high tie beside it, in metal.
 proc enable_spare_clock {flop} {
     set net [[$flop findITerm CLK] getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {

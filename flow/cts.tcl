@@ -520,11 +520,14 @@ foreach iterm $gates {
 # Spare clock gates
 # ------------------------------------------------------------------------------
 # Spare flip-flops are clocked only once an ECO uses them. Each group of them
-# hangs on a clock gate whose enable is a low tie, with a high tie beside it
-# that a metal-only ECO connects instead, and whose test enable is scan_en, so
-# that the spares still shift. The centre region's spares are split into
-# quadrants about their middle, so that an ECO turns on only the quadrant that
-# it uses.
+# hangs on a clock gate that is open only while scan_en is high, so that the
+# spares still shift, and a metal-only ECO moves the gate's enable to the high
+# tie beside it. The enable pin takes scan_en and the test pin a low tie,
+# because the timer takes a gate whose enable pin is constant 0 as a stopped
+# clock whatever its test pin: in r23, with the tie on the enable, the spares
+# and the 86 scan cells after them were untimed in shift mode. The centre
+# region's spares are split into quadrants about their middle, so that an ECO
+# turns on only the quadrant that it uses.
 proc spare_groups {region loads} {
     if {$region ne "centre"} {
         return [list $loads]
@@ -574,7 +577,7 @@ proc add_spare_gate {name x y input_net} {
     set db    [ord::get_db]
     set gate  [odb::dbInst_create $block [$db findMaster sg13g2_slgcp_1] clk_spare_gate_$name]
     [$gate findITerm CLK] connect $input_net
-    [$gate findITerm SCE] connect [scan_enable_near $x $y]
+    [$gate findITerm GATE] connect [scan_enable_near $x $y]
     $gate setLocation $x $y
     $gate setPlacementStatus FIRM
     lappend ::held_buffers $gate
@@ -586,7 +589,7 @@ proc add_spare_gate {name x y input_net} {
         $cell setLocation [expr {$x + [um 2]}] [expr {$y - [um 4]}]
         $cell setPlacementStatus PLACED
         if {$tie eq "tielo"} {
-            [$gate findITerm GATE] connect $net
+            [$gate findITerm SCE] connect $net
         }
     }
 
@@ -743,24 +746,7 @@ proc add_pads {net count} {
     }
 }
 
-# The spare gates' enables are low ties, under which the timer sees no clock
-# on the spares. They are enabled while the branches are balanced, so that
-# the spares keep the latency that they have in shift mode and after an ECO.
-proc enable_spare_gates {high} {
-    set block [ord::get_db_block]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![string match clk_spare_gate_* $name] || [$inst findITerm GATE] eq "NULL"} {
-            continue
-        }
-        set level [expr {$high ? "high" : "low"}]
-        [$inst findITerm GATE] disconnect
-        [$inst findITerm GATE] connect [$block findNet ${name}_$level]
-    }
-}
-
 proc balance_branches {} {
-    enable_spare_gates 1
     set_propagated_clock [all_clocks]
     for {set pass 1} {$pass <= $::pad_passes} {incr pass} {
         set latency [sink_latencies]
@@ -796,7 +782,6 @@ proc balance_branches {} {
         }
     }
     unset_propagated_clock [all_clocks]
-    enable_spare_gates 0
 }
 
 # ------------------------------------------------------------------------------
@@ -1018,7 +1003,6 @@ proc leaf_size {inst} {
 
 proc downsize_leaf_buffers {} {
     set db [ord::get_db]
-    enable_spare_gates 1
     set_propagated_clock [all_clocks]
 
     set latency [sink_latencies]
@@ -1063,7 +1047,6 @@ proc downsize_leaf_buffers {} {
         $kept $target $restored]
 
     unset_propagated_clock [all_clocks]
-    enable_spare_gates 0
 }
 
 # The tree builder splits -clk_nets at spaces and looks each name up as
