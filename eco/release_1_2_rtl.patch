@@ -137,7 +137,7 @@
    output logic         out_valid,
    output logic [127:0] out_data,
    output logic [3:0]   out_flag,
-@@ -291,13 +293,19 @@
+@@ -323,6 +325,12 @@
  
    logic [9:0]  difference [4];
    logic [12:0] gain       [4];
@@ -148,8 +148,9 @@
 +  // flag 0, but it is still counted from stage3_flag below.
 +  assign select_flag = stage3_flag & {4{excise_head}};
  
-   // An unflagged channel gets a gain of 4096 (1.0). The multiplier returns its
-   // sample unchanged, so no bypass path for the data is needed.
+   // An unflagged channel gets a gain of 4096 (1.0), at which the multiplier
+   // would return its sample unchanged. The rescale passes such a sample around
+@@ -330,7 +338,7 @@
    always_comb begin
      for (int channel = 0; channel < 4; channel++) begin
        difference[channel] = stage3_log_mag[channel] - stage3_target;
@@ -158,7 +159,7 @@
          gain[channel] = antilog_table(difference[channel][5:0]) >> difference[channel][9:6];
        end else begin
          gain[channel] = 13'd4096;
-@@ -336,7 +344,7 @@
+@@ -358,7 +366,7 @@
    logic [3:0] flag_delayed [4:STAGES];
  
    always_ff @(posedge tail_clk) begin
@@ -167,7 +168,7 @@
      for (int stage = 5; stage <= STAGES; stage++) begin
        flag_delayed[stage] <= flag_delayed[stage - 1];
      end
-@@ -416,4 +424,57 @@
+@@ -474,4 +482,57 @@
      end
    end
  
@@ -256,7 +257,7 @@
    logic                 floor_valid;
    logic [9:0]           floor_value;
    logic                 floor_raised;
-@@ -202,7 +204,8 @@
+@@ -204,7 +206,8 @@
      .floor_raised         (floor_raised),
      .floor_ref_floor      (floor_ref_floor),
      .floor_target_margin  (floor_target_margin),
@@ -266,7 +267,7 @@
    );
  
    // ==========================================================================
-@@ -270,6 +273,8 @@
+@@ -272,6 +275,8 @@
      .in_target_margin      (head_target_margin),
      .in_row_first          (head_row_first),
      .in_segment_last       (head_segment_last),
@@ -275,7 +276,7 @@
      .out_valid             (excise_valid),
      .out_data              (excise_data),
      .out_flag              (excise_flag),
-@@ -313,6 +318,7 @@
+@@ -315,6 +320,7 @@
    logic [9:0]  staged_raise_margin;
    logic [9:0]  staged_target_margin;
    logic [9:0]  staged_ref_floor;
@@ -283,7 +284,7 @@
    logic        commit_request;
    logic        commit_pending;
    logic [31:0] counts_value;
-@@ -333,6 +339,7 @@
+@@ -335,6 +341,7 @@
      .staged_raise_margin  (staged_raise_margin),
      .staged_target_margin (staged_target_margin),
      .staged_ref_floor     (staged_ref_floor),
@@ -291,7 +292,7 @@
      .commit_request       (commit_request),
      .commit_pending       (commit_pending),
      .counts_value         (counts_value)
-@@ -347,6 +354,7 @@
+@@ -349,6 +356,7 @@
      .staged_raise_margin  (staged_raise_margin),
      .staged_target_margin (staged_target_margin),
      .staged_ref_floor     (staged_ref_floor),
@@ -299,7 +300,7 @@
      .commit_pending       (commit_pending),
      .counts_value         (counts_value),
      .clk                  (clk),
-@@ -356,6 +364,7 @@
+@@ -358,6 +366,7 @@
      .config_raise_margin  (config_raise_margin),
      .config_target_margin (config_target_margin),
      .config_ref_floor     (config_ref_floor),

@@ -324,8 +324,9 @@ module im_excise (
   logic [9:0]  difference [4];
   logic [12:0] gain       [4];
 
-  // An unflagged channel gets a gain of 4096 (1.0). The multiplier returns its
-  // sample unchanged, so no bypass path for the data is needed.
+  // An unflagged channel gets a gain of 4096 (1.0), at which the multiplier
+  // would return its sample unchanged. The rescale passes such a sample around
+  // the multiplier instead.
   always_comb begin
     for (int channel = 0; channel < 4; channel++) begin
       difference[channel] = stage3_log_mag[channel] - stage3_target;
