@@ -1110,3 +1110,39 @@ added ones, 473 fewer of the 1,594 excision registers. The change adds eight
 clock gates, four for the side stages and one for the partial products of each
 rescale unit. In the bench's workload run the side gates are enabled in 8.6%
 of the cycles and the partial-product gates in 8.5%.
+
+15.4 Clock tree
+===============
+
+The trunk, taps and gate runs of section 9.3 stay as they are. Four changes
+take the power of release 1.2's tree (20.0 mW, two thirds of it internal
+power of buffers, run record r22) down without widening the spread of its
+sinks:
+
+- Each leaf buffer of the tree builder whose sinks are all registers, gates
+  or SRAMs is sized to its net: sg13g2_buf_4 up to 120 um of span and
+  sg13g2_buf_8 up to 300 um. Release 1.2 had 466 leaf sg13g2_buf_16 and 886
+  leaf sg13g2_buf_8, mostly for eight flip-flops within 100 um. A branch
+  whose latest sink would end past the tree's latest, or whose sinks would
+  spread further apart than those of the widest branch, keeps its buffers.
+- Balancing pads are sg13g2_buf_2, at a quarter of the internal energy and a
+  third of the input capacitance of sg13g2_buf_8. The last pad of each chain
+  takes the master of the branch driver, so that the branch keeps its drive.
+  The step is taken as 0.12 ns, the delay of a pad into a pad, and later
+  passes add what the first left short.
+- A gated net whose registers in the centre region leave a gap of more than
+  400 um is split there, and each part gets its own run from the gate.
+- The spare flip-flops of each region hang on a clock gate below their tap.
+  The centre region's spares are split into four quadrants, each with its
+  own gate. A gate's enable pin takes scan_en and its test pin a low tie, so
+  the spares take no clock in function and shift as before. A high tie stands
+  beside each gate. A metal-only ECO that uses a spare flip-flop moves its
+  gate's enable from scan_en to that tie.
+
+15.5 Power recovery
+===================
+
+After global routing, and again in the kit-update ECO on the updated views
+with the banned cells as dont_use, cells on paths with more than 0.2 ns of
+setup slack are taken down in size. Slew and capacitance are repaired again
+over the smaller drivers, and in the ECO hold is repaired once more.
