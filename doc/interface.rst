@@ -11,7 +11,7 @@ stream, removes interference from them, and passes them on to detection on a
 second valid/ready stream, one segment of 4,096 cells at a time. Settings and
 per-segment counts are reached through an APB3 slave on its own clock. This
 document gives everything that can be seen at the ports of the top module
-minnow_im (parameter SORT_ENTRIES = 64).
+minnow_im (parameter SORT_ENTRIES = 32, as built and verified).
 
 --------
 1 Ports
