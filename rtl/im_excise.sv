@@ -395,7 +395,9 @@ module im_excise (
   logic [12:0] checked_gain [4];
 
   always_ff @(posedge stage4_clk) begin
-    checked_gain <= gain;
+    for (int channel = 0; channel < 4; channel++) begin
+      checked_gain[channel] <= gain[channel];
+    end
   end
 
   // bypassed channels have a gain of 1.0

@@ -109,6 +109,14 @@ if {[catch {read_sdc constraints/minnow_im_func.sdc} message]} {
     fail "$corner: $message"
 }
 
+# Spare clock gates open only in shift mode or once a metal-only ECO uses
+# their flip-flops. They are taken as open here, so that the spares' latency
+# counts in the insertion and skew as it does in those cases.
+set spare_gates [get_cells -quiet -filter "ref_name =~ sg13g2_*gcp_*" clk_spare_gate_*]
+foreach gate $spare_gates {
+    set_case_analysis 1 [get_pins [get_full_name $gate]/GATE]
+}
+
 # ------------------------------------------------------------------------------
 # Sinks at their active edge
 # ------------------------------------------------------------------------------
@@ -175,8 +183,8 @@ dict for {name entry} $latency {
 set insertion [lindex $latest 0]
 set skew      [expr {$insertion - [lindex $earliest 0]}]
 
-puts [format "%-5s  parasitics %-13s  sinks %5d (%d falling, %d SRAM)" \
-    $corner $parasitics [dict size $latency] [llength $falling] [llength $sram_clocks]]
+puts [format "%-5s  parasitics %-13s  sinks %5d (%d falling, %d SRAM, %d spare gates taken as open)" \
+    $corner $parasitics [dict size $latency] [llength $falling] [llength $sram_clocks] [llength $spare_gates]]
 puts [format "%-5s  insertion  %6.3f ns  %s" $corner $insertion [lindex $latest 1]]
 puts [format "%-5s  earliest   %6.3f ns  %s" $corner [lindex $earliest 0] [lindex $earliest 1]]
 puts [format "%-5s  skew       %6.3f ns" $corner $skew]
