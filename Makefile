@@ -44,6 +44,7 @@ bench:
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/close.mk
 include eco/kit.mk
 include eco/eco.mk
 include eco/release.mk
@@ -73,7 +74,7 @@ test: ci
 # two of them side by side exceed the machine's memory. Every check runs even
 # when an earlier one fails, so that every miss is known; the target fails if
 # any fails.
-signoff: finish
+signoff: close
 	status=0; \
 	$(MAKE) -k -j2 -Orecurse signoff-frozen eco-and-metal || status=1; \
 	$(MAKE) signoff-eco || status=1; \

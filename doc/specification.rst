@@ -1145,4 +1145,20 @@ sinks:
 After global routing, and again in the kit-update ECO on the updated views
 with the banned cells as dont_use, cells on paths with more than 0.2 ns of
 setup slack are taken down in size. Slew and capacitance are repaired again
-over the smaller drivers, and in the ECO hold is repaired once more.
+over the smaller drivers. In the ECO the recovery comes ahead of the repair
+of limits on extracted nets and of setup and hold.
+
+15.6 Closing stage
+==================
+
+The flow repairs hold on global-route estimates with a margin of 0.1 ns. On
+a few short scan hops from the output buffer to the banks' capture
+registers, extraction at the fast corner took 0.125 ns more than that (r25:
+-0.025 ns). The frozen design therefore ends with a closing stage that runs
+the ECO's extraction, repair and routing scripts on the routed database with
+the kit as installed: hold is repaired on extracted parasitics with a margin
+of 0.05 ns, setup and limits as in the ECO, and every signal net is routed
+again. The closing stage recovers no power. With every wire taken off ahead
+of the route, a recovery there was judged on placement estimates, and on
+r25's database it left a write-data path 0.06 ns short of setup and seven
+nets over their capacitance limit.

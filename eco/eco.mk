@@ -7,7 +7,7 @@ FLOW_THREADS ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 PYTHON_EXE   ?= python3
 
-ECO_START ?= $(BUILD)/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb
+ECO_START ?= $(BUILD)/close/eco_final.odb
 ECO_WORK  ?= $(BUILD)/eco
 ECO_KIT   ?= $(BUILD)/kit_update
 
@@ -34,14 +34,19 @@ ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN  ?= 0.05
 
 # Cells are taken down in size only on paths with more slack than this
+ECO_RECOVER        ?= 1
 ECO_RECOVER_MARGIN ?= 0.20
+
+# The closing stage of the frozen design repairs a database that no
+# replacement has touched
+ECO_REPAIR_ALWAYS ?= 0
 
 ECO_ENV = ECO_WORK=$(ECO_WORK) ECO_KIT=$(ECO_KIT) ECO_START=$(ECO_START) \
     ECO_SRAM_LIB_DIR=$(ECO_WORK)/kit ECO_SRAM_LEF=$(ECO_SRAM_LEF) \
     ECO_ORIGINAL_TECH_LEF=$(ECO_PLATFORM)/lef/sg13g2_tech.lef \
     ECO_DONT_USE="$(ECO_DONT_USE)" ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
     ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-    ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN) FLOW_HOME=$(FLOW_HOME)
+    ECO_RECOVER=$(ECO_RECOVER) ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN) ECO_REPAIR_ALWAYS=$(ECO_REPAIR_ALWAYS) FLOW_HOME=$(FLOW_HOME)
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 ECO_SCRIPTS  = eco/eco_setup.tcl
 

@@ -26,20 +26,32 @@ set before [eco_masters]
 # which has no routes in a new session (RSZ-0074), so it estimates them from
 # placement, with the layer figures of the updated kit.
 set touched [eco_touched_nets]
+if {$::env(ECO_REPAIR_ALWAYS)} {
+    # Stage 4 routes every signal net again in any case. With every wire in
+    # place the resizer's first change reaches the global router, which holds
+    # no routes in a new session, and stops with a crash (close stage, r25).
+    set touched {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            lappend touched $net
+        }
+    }
+}
 eco_report_line $report "\nTouched nets [llength $touched], wires taken off [eco_destroy_wires $touched]"
 est::set_parasitics_src placement
 
-if {[design_is_routed]} {
+if {[design_is_routed] && !$::env(ECO_REPAIR_ALWAYS)} {
     eco_report_line $report "No net changed since the start, so no repair is run"
 } else {
+    # Power recovery on the updated views, with the banned cells out of reach.
+    # It comes first, so that the limit repair on extracted nets sees the
+    # smaller drivers: run after it, it left three nets over 300 fF (r25).
+    if {$::env(ECO_RECOVER)} {
+        repair_timing -recover_power 100 -setup_margin $::env(ECO_RECOVER_MARGIN)
+    }
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     eco_repair_extracted_limits $report
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning
-    repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
-
-    # Power recovery on the updated views, with the banned cells out of reach
-    repair_timing -recover_power 100 -setup_margin $::env(ECO_RECOVER_MARGIN)
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 }
 

@@ -3,8 +3,8 @@
 # ==============================================================================
 
 BUILD   ?= build
-SCAN_DB ?= $(BUILD)/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb
-SCAN_CHAIN_LIST ?= $(dir $(SCAN_DB))scan_chains.txt
+SCAN_DB ?= $(BUILD)/close/eco_final.odb
+SCAN_CHAIN_LIST ?= $(BUILD)/flow/results/ihp-sg13g2/minnow_im/base/scan_chains.txt
 
 .PHONY: scan-sim xprop-sim xprop-sim-netlist
 
@@ -21,10 +21,9 @@ xprop-sim-netlist:
 	BUILD=$(BUILD) XPROP_DB=$(SCAN_DB) scripts/xprop_sim.sh
 
 # Clock insertion and skew of the routed layout at each corner
-FINAL_SPEF   ?= $(BUILD)/flow/results/ihp-sg13g2/minnow_im/base/6_final.spef
-SPEF_SLOW    ?= $(FINAL_SPEF)
-SPEF_TYP     ?= $(FINAL_SPEF)
-SPEF_FAST    ?= $(FINAL_SPEF)
+SPEF_SLOW    ?= $(BUILD)/close/spef/eco_final_slow.spef
+SPEF_TYP     ?= $(BUILD)/close/spef/eco_final_typ.spef
+SPEF_FAST    ?= $(BUILD)/close/spef/eco_final_fast.spef
 SRAM_LIB_DIR ?= $(BUILD)/flow/kit
 
 .PHONY: clock-report

@@ -80,7 +80,7 @@ clean-flow:
 # ------------------------------------------------------------------------------
 # Layout picture
 # ------------------------------------------------------------------------------
-PICTURE_ODB ?= $(FLOW_RESULTS)/6_final.odb
+PICTURE_ODB ?= $(BUILD)/close/eco_final.odb
 
 .PHONY: picture
 picture:

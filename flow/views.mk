@@ -2,8 +2,8 @@
 # views.mk  Hand-off views of the frozen and ECO designs
 # ==============================================================================
 
-VIEWS_ODB   ?= $(FLOW_RESULTS)/6_final.odb
-VIEWS_GDS   ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_ODB   ?= $(BUILD)/close/eco_final.odb
+VIEWS_GDS   ?= $(BUILD)/close/eco_final.gds
 VIEWS_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 VIEWS_OUT   ?= $(BUILD)/views/frozen
 VIEWS_WORK   = $(dir $(VIEWS_OUT))work/$(notdir $(VIEWS_OUT))

@@ -6,7 +6,7 @@ set -euo pipefail
 
 ROOT=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 BUILD=${BUILD:-build}
-LAYOUT=${1:-$BUILD/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb}
+LAYOUT=${1:-$BUILD/close/eco_final.odb}
 CHAIN_LIST=${2:-$(dirname "$LAYOUT")/scan_chains.txt}
 WORK=$BUILD/scan_sim
 THREADS=3

@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/minnow_im/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/minnow_im/base/6_final.gds"
+odb   = "build/close/eco_final.odb"
+gds   = "build/close/eco_final.gds"
 
 # -----------------------------------------------------------------------------
 # Power
@@ -119,7 +119,7 @@ name    = "chain_list_length"
 build   = "python3 tests/faults/move_chain_entry.py build/flow/results/ihp-sg13g2/minnow_im/base/scan_chains.txt"
 command = "make scan-sim"
 says    = "scan_shift_sim: FAIL"
-needs   = ["build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb", "build/flow/results/ihp-sg13g2/minnow_im/base/scan_chains.txt"]
+needs   = ["build/close/eco_final.odb", "build/flow/results/ihp-sg13g2/minnow_im/base/scan_chains.txt"]
 
 [[fault]]
 name    = "input_pin_east"
@@ -133,25 +133,25 @@ name    = "net_wire_cut"
 build   = "openroad -no_init -no_splash -exit tests/faults/cut_net_wire.tcl"
 command = "make check-net-pins"
 says    = "check_net_pins: FAIL"
-needs   = ["build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb"]
+needs   = ["build/close/eco_final.odb"]
 
 [[fault]]
 name    = "control_reset_cut"
 build   = "openroad -no_init -no_splash -exit tests/faults/cut_control_reset.tcl"
 command = "make xprop-sim-netlist"
 says    = "xprop_sim: FAIL"
-needs   = ["build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb"]
+needs   = ["build/close/eco_final.odb"]
 
 [[fault]]
 name    = "fanout_ninth_load"
 build   = "openroad -no_init -no_splash -exit tests/faults/add_fanout_load.tcl"
 command = "make check-fanout"
 says    = "check_fanout: FAIL"
-needs   = ["build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb"]
+needs   = ["build/close/eco_final.odb"]
 
 [[fault]]
 name    = "spare_input_used"
 build   = "openroad -no_init -no_splash -exit tests/faults/use_spare_input.tcl"
 command = "make check-spares"
 says    = "check_spares: FAIL"
-needs   = ["build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb"]
+needs   = ["build/close/eco_final.odb"]

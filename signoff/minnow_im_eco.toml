@@ -33,7 +33,7 @@ rcx  = "build/kit_update/IHP_rcx_patterns.rules"
 # Frozen design
 # -----------------------------------------------------------------------------
 [frozen]
-start  = "build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb"
+start  = "build/close/eco_final.odb"
 keep   = ["logic", "pins", "pin_order", "outline"]
 reason = "the ECO only resizes and buffers the signed-off layout for the kit update, so its logic, pins and outline stay as signed off"
 
@@ -147,7 +147,7 @@ name    = "sram_moved"
 build   = "openroad -no_init -no_splash -exit tests/faults/move_sram.tcl"
 command = "make check-sram-frozen"
 says    = "check_sram_frozen: FAIL"
-needs   = ["build/eco/eco_final.odb", "build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb"]
+needs   = ["build/eco/eco_final.odb", "build/close/eco_final.odb"]
 
 [[fault]]
 name    = "unscaled_metal3"

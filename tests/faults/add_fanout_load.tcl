@@ -4,7 +4,7 @@
 # A new buffer input joins the first cell-driven net that has 8 loads, so the
 # fanout check must fail.
 
-read_db build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb
+read_db build/close/eco_final.odb
 set block [ord::get_db_block]
 
 set target NULL
@@ -35,4 +35,4 @@ set load [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] add_
 [$load findITerm A] connect $target
 puts "add_fanout_load: [$target getName] now has 9 loads"
 
-write_db build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb
+write_db build/close/eco_final.odb

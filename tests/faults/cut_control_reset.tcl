@@ -5,7 +5,7 @@
 # is moved to a new tie-high cell. The count holds itself, so in_ready stays
 # unknown after reset and the netlist four-state simulation must fail.
 
-read_db build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb
+read_db build/close/eco_final.odb
 set block [ord::get_db_block]
 
 # Flop of count bit 2
@@ -33,4 +33,4 @@ puts "cut_control_reset: RESET_B of [$flop getName] moved from [[$reset_pin getN
 $reset_pin disconnect
 $reset_pin connect $net
 
-write_db build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb
+write_db build/close/eco_final.odb

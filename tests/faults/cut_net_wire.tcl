@@ -2,7 +2,7 @@
 # cut_net_wire.tcl  Deliberate test bug: one routed net loses its wire
 # ==============================================================================
 
-set database build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb
+set database build/close/eco_final.odb
 read_db $database
 
 # The first signal net with three or more pins and a routed wire

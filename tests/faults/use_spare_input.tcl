@@ -5,7 +5,7 @@
 # nearest flip-flop, as a metal ECO would take it, so the spare check must
 # fail in base mode.
 
-read_db build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb
+read_db build/close/eco_final.odb
 set block [ord::get_db_block]
 
 set spare [$block findInst spare_0_nand0]
@@ -41,4 +41,4 @@ $spare setDoNotTouch 0
 [$spare findITerm A] connect $net
 puts "use_spare_input: spare_0_nand0/A now on [$net getName]"
 
-write_db build/flow/results/ihp-sg13g2/minnow_im/base/6_final.odb
+write_db build/close/eco_final.odb
