@@ -203,7 +203,7 @@ each with the test or run that answers it.
 The plan for release 1.3 (at most 90% of release 1.2's power on each design,
 with function, constraints and targets unchanged) was checked in the same
 way, across normal operation, limits, mode changes and budgets. Rows P1 to P5
-are its findings. Rows P6 to P11 are the other hazards of the change, each
+are its findings. Rows P6 to P13 are the other hazards of the change, each
 with the test or run that answers it.
 
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
@@ -258,4 +258,15 @@ with the test or run that answers it.
 |       | test pin, so the spares and the 86 scan      |          | in shift mode as before.                 |                          |
 |       | cells after them go untimed in shift mode    |          |                                          |                          |
 |       | (r23, with the tie on the enable pin).       |          |                                          |                          |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| P12   | The flow repairs hold on global-route        | high     | A closing stage repairs hold on the      | slack check of minnow_im |
+|       | estimates, and extraction at the fast corner |          | routed database with extracted           | (r25's database after    |
+|       | takes 0.125 ns more from a few scan hops     |          | parasitics, with the ECO's scripts and   | the closing stage:       |
+|       | (r25: -0.025 ns).                            |          | the kit as installed.                    | +0.045 ns)               |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| P13   | A recovery after every wire is taken off is  | medium   | The closing stage recovers no power. In  | electrical check of      |
+|       | judged on placement estimates (setup -0.06   |          | the kit-update ECO the recovery comes    | minnow_im and            |
+|       | ns, seven nets over 300 fF), and one ahead   |          | ahead of the repair of limits on         | minnow_im_eco            |
+|       | of no limit repair leaves nets over 300 fF   |          | extracted nets.                          |                          |
+|       | (r25's ECO).                                 |          |                                          |                          |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+

@@ -45,6 +45,11 @@ r20 863a264  metal ECO    +0.681     0.00      +0.076    -       0     781,772  
 r21 54ee5ae  sign-off     +0.643     0.00      +0.0065   0       0     766,626    r21_release.rst
 r21 54ee5ae  ECO sign-off +0.681     0.00      +0.076    0       0     781,772    r21_release.rst
 r21 54ee5ae  metal ECO    +0.681     0.00      +0.076    -       0     781,772    r21_release.rst
+r22 54ee5ae  measurement  -          -         -         -       -     -          r22_power_measure.rst
+r23 cd4a9ee  sign-off     +0.428     0.00      +0.0752   0       0     746,900    r23_clock_power.rst
+r25 72dd7ae  sign-off     +0.470     0.00      -0.0246   0       0     763,645    r25_power_chain.rst
+r25 72dd7ae  ECO sign-off +0.451     0.00      +0.0666   0       0     776,607    r25_power_chain.rst
+r25 73c7fb2  closing      +0.440     0.00      +0.0445   0       0     -          r25_power_chain.rst
 === ======== ============ ========== ========= ========= ======= ===== ========== ===========================================
 
 For r01 the slack is the flow SDC's, before the scan-enable paths were taken
@@ -65,3 +70,10 @@ has no overflow figure of its own. r20 is the release run of release 1.2 from a 
 checkout of 863a264; it reproduced the DEF files of r18 and r19, but ran
 with --record, so its record check was not judged. r21 repeated it from
 54ee5ae without --record and is the release run of release 1.2.
+r22 measured r21's databases and sign-off runs and ran no flow. r23 ran the
+frozen flow with the clock tree for power on release 1.2's function. r25 is
+the first chain with every power measure, in a working build with
+--record; its frozen row is the sign-off command's, its closing row the
+closing stage (committed in 73c7fb2) run afterwards on r25's routed frozen
+database, timed by the sign-off command on bench, slack, electrical and
+power only.

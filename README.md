@@ -49,6 +49,44 @@ Changes since release 1.1:
   routed again; every other net keeps its wires.
 - CI runs the release 1.1 and the release 1.2 bench, coverage and mutants.
 
+## Release 1.3 in work: power recovery
+
+Release 1.3 keeps the function, constraints and targets of release 1.2 and
+must draw at most 90% of its power: 67.0 mW for minnow_im, 68.1 mW for
+minnow_im_eco and 68.1 mW for minnow_im_metal (specification, section 15;
+goals on power_mw in each sign-off configuration). It is not released yet,
+and the table of targets below is still release 1.2's.
+
+r22 measured where release 1.2's power goes. r25, the first chain with every
+measure in place (commit 72dd7ae, `make signoff SIGNOFF_ARGS=--record` in a
+working build), met both power goals that it judged, but did not sign off:
+hold missed by 0.025 ns at the fast corner of the frozen design, the
+kit-update ECO had three write-data nets over 300 fF, and two own checks
+failed, which also kept the metal-only ECO from running in the chain. The
+fixes (a closing stage that repairs hold on extracted parasitics, the
+recovery ahead of the extracted-limit repair in the ECO, an excision check
+that Icarus builds, spare gates taken as open in the clock report) are
+committed and the closing stage was tried on r25's database; the chain has
+not been run again with them.
+
+| Power (mW, sign-off figures) | Release 1.2 frozen (r21) | r25 frozen | Release 1.2 ECO (r21) | r25 ECO |
+|---|---|---|---|---|
+| clock | 20.04 | 12.59 | 20.28 | 12.74 |
+| sequential | 23.10 | 18.71 | 23.32 | 18.84 |
+| combinational | 9.84 | 7.89 | 10.66 | 8.41 |
+| macro (8 SRAMs) | 21.46 | 15.55 | 21.46 | 15.56 |
+| leakage | 0.15 | 0.15 | 0.15 | 0.15 |
+| total | 74.44 | 54.74 | 75.72 | 55.53 |
+| goal | | 67.0 | | 68.1 |
+
+The measures: the statistics stream no longer reads or converts odd range
+bins that a 32-entry sorter drops; the excision side path is gated in rows
+that are not raised and unflagged samples go around the rescale multiplier;
+leaf clock buffers are sized to their span, balancing pads are small and
+the spare flip-flops sit behind gates that open in shift mode or once a
+metal-only ECO uses them; and cells on paths with slack are taken down in
+size after global route and in the kit-update ECO.
+
 ## Targets and results
 
 Each figure names the run that gave it (records in `runs/`). Every column is
@@ -131,6 +169,22 @@ no clock-path slew check of the project's own is needed.
 - The DRC of the sign-off command ran without the kit's density rules, and the
   block is handed over without metal fill (integration notes, section 7.5).
 
+- Release 1.3 work (r25): the mutant draw of seed 1 misses the functional bar
+  with 25 of 30, on the release 1.3 RTL and on the release 1.2 RTL alike; the
+  default draw, which sign-off uses, passes. A stuck-on mutant of the new
+  statistics read term would only add SRAM reads that no output uses, and the
+  set-aside analysis did not finish on such a case, so it would survive if
+  drawn.
+- Release 1.3 work (r25): clk insertion at the slow corner of the frozen
+  design is 2.58 ns with the flow's extraction and 2.67 ns with the
+  sign-off's rules, against the limit of 2.7 ns, 0.26 ns more than release
+  1.2. The latest branch is rescale unit 0's stage gate, whose registers
+  reach into the east0 channel.
+- The clock report takes the spare clock gates as open, so the spares'
+  latency counts although they take no clock in function mode.
+- The closing stage of the frozen design routes every signal net again, as
+  the kit-update ECO does.
+
 ## Use
 
 The project needs the installed tools: OpenROAD and OpenROAD-flow-scripts
@@ -144,7 +198,8 @@ project's sign-off.
 | `make bench` | The testbench alone through `signoff` |
 | `make vectors` | Regenerates `tests/cases` from the reference model |
 | `make place`, `make cts`, `make route`, `make finish` | The flow up to each stage, in `build/flow` |
-| `make signoff` | The flow to GDS, `signoff run` on every check in both modes with the own checks, the kit-update ECO and the metal-only ECO beside it, then the sign-offs of both ECOs, one at a time, with the same checks on their databases |
+| `make close` | The closing stage of the frozen design in `build/close`: hold repair and power recovery on extracted parasitics with the kit as installed, using the ECO's stage scripts |
+| `make signoff` | The flow to GDS and the closing stage, `signoff run` on every check in both modes with the own checks, the kit-update ECO and the metal-only ECO beside it, then the sign-offs of both ECOs, one at a time, with the same checks on their databases |
 | `make release-1.2`, `make release-1.2-synth` | The patched copy of the sources in `build/release_1_2`, and its synthesis, the reference of the metal-only ECO's equivalence |
 | `make metal`, `make metal-report` | The metal-only ECO in `build/metal` from the kit-update database, and its extraction and timing report |
 | `make kit-update`, `make eco` | The updated kit views in `build/kit_update`, and the ECO in `build/eco` from the routed frozen database |
