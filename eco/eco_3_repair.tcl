@@ -46,8 +46,14 @@ if {[design_is_routed] && !$::env(ECO_REPAIR_ALWAYS)} {
     # Power recovery on the updated views, with the banned cells out of reach.
     # It comes first, so that the limit repair on extracted nets sees the
     # smaller drivers: run after it, it left three nets over 300 fF (r25).
+    # Registers are held: with a driver's net judged on placement estimates,
+    # a write-data register of u_in_buffer went down to sg13g2_sdfrbpq_1 and
+    # its routed net then took 341 fF against 300 (r25's database).
     if {$::env(ECO_RECOVER)} {
+        set registers [all_registers -cells]
+        set_dont_touch $registers
         repair_timing -recover_power 100 -setup_margin $::env(ECO_RECOVER_MARGIN)
+        unset_dont_touch $registers
     }
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     eco_repair_extracted_limits $report

@@ -182,3 +182,26 @@ constrained)::
     PASS  slack        36 of 36 items passed, 74 s
     PASS  power        4 of 4 items passed, 117 s
     figures: power_mw=54.595 setup_slack_ns=0.43958 hold_slack_ns=0.044517
+
+Kit-update ECO from the closing stage's database (``make eco-report`` in the
+same build). With the recovery ahead of the extracted-limit repair, one
+register was still taken down in size on a placement estimate:
+u_in_buffer/write_data_east[24] went to sg13g2_sdfrbpq_1, and after the
+route and three antenna diodes its net took 341 fF against 300 (sign-off
+electrical check). With registers held during the recovery (committed with
+this record), the ECO resized 383 cells, added 11 sg13g2_buf_2, routed with
+0 violations in 872 s, and its own report gave setup +0.256 ns, hold
++0.076 ns and no slew or capacitance miss, with clk insertion 2.577 ns and
+skew 0.422 ns at the slow corner.
+``signoff run signoff/minnow_im_eco.toml`` on bench, electrical, slack,
+frozen, clocks, constrained and power::
+
+    PASS  electrical   19 of 19 items passed, 50 s
+    PASS  slack        36 of 36 items passed, 50 s
+    PASS  frozen       4 of 4 items passed, 52 s
+    PASS  power        4 of 4 items passed, 110 s
+    figures: power_mw=55.568 setup_slack_ns=0.25571 hold_slack_ns=0.063749
+
+These trials leave every miss of r25 answered on its own databases. The
+chain itself, with the closing stage ahead of the ECO and the metal-only
+ECO, has not been run again, and no release 1.3 database is signed off.

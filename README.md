@@ -66,8 +66,12 @@ failed, which also kept the metal-only ECO from running in the chain. The
 fixes (a closing stage that repairs hold on extracted parasitics, the
 recovery ahead of the extracted-limit repair in the ECO, an excision check
 that Icarus builds, spare gates taken as open in the clock report) are
-committed and the closing stage was tried on r25's database; the chain has
-not been run again with them.
+committed. Tried on r25's databases, the closing stage gave hold +0.045 ns
+with electrical and slack passing at 54.60 mW, the kit-update ECO from it
+passed electrical, slack and frozen at 55.57 mW, and the metal-only ECO
+passed frozen, equivalence, bench and gate simulation at 55.91 mW (partial
+sign-off runs, run record r25). The chain has not been run again with
+these changes, so nothing of release 1.3 is signed off yet.
 
 | Power (mW, sign-off figures) | Release 1.2 frozen (r21) | r25 frozen | Release 1.2 ECO (r21) | r25 ECO |
 |---|---|---|---|---|
