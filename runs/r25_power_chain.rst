@@ -163,16 +163,17 @@ It drew 55.91 mW against its goal of 68.1 mW, with setup +0.451 ns and hold
 Closing stage on r25's frozen database (``make build/close/eco_final.odb``
 in a build holding r25's flow results):
 
-============================================ ========== ========= ==========
+============================================ ========== ========= =============
 Attempt                                      Setup (ns) Hold (ns) Limits
-============================================ ========== ========= ==========
-recovery and hold repair, wires kept         crash in the resizer (global router callback)
+============================================ ========== ========= =============
+recovery and hold repair, wires kept         -          -         -
 recovery and hold repair, every wire off     -0.059     +0.059    2 slew, 7 cap
 hold repair only, every wire off             +0.440     +0.045    none
-============================================ ========== ========= ==========
+============================================ ========== ========= =============
 
-The figures are the stage's own report after its route, at the slow corner
-for setup and the fast one for hold. The third attempt added 45
+The first attempt stopped with a crash in the resizer, in a callback of the
+global router, at its first resize. The figures are the stage's own report
+after its route, at the slow corner for setup and the fast one for hold. The third attempt added 45
 sg13g2_buf_1, routed with 0 violations in 1,036 s, and gave clk insertion
 2.548 ns and skew 0.480 ns at the slow corner. ``signoff run`` on its
 database (bench, parasitics, corners, electrical, slack, power, clocks,
