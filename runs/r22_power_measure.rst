@@ -2,9 +2,9 @@
 .. r22_power_measure.rst  Power of release 1.2 by group, unit and clock part
 .. ============================================================================
 
-=====================================================
+======================================================
 r22 Power of release 1.2 by group, unit and clock part
-=====================================================
+======================================================
 
 This record measures where the power of release 1.2 goes, before any change
 for release 1.3, and derives from it the budget of the power recovery: at
