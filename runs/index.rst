@@ -50,6 +50,9 @@ r23 cd4a9ee  sign-off     +0.428     0.00      +0.0752   0       0     746,900  
 r25 72dd7ae  sign-off     +0.470     0.00      -0.0246   0       0     763,645    r25_power_chain.rst
 r25 72dd7ae  ECO sign-off +0.451     0.00      +0.0666   0       0     776,607    r25_power_chain.rst
 r25 73c7fb2  closing      +0.440     0.00      +0.0445   0       0     -          r25_power_chain.rst
+r26 98c4b94  sign-off     +0.605     0.00      +0.057    0       0     765,321    r26_release_chain.rst
+r26 98c4b94  ECO sign-off +0.301     0.00      +0.045    0       0     776,284    r26_release_chain.rst
+r26 98c4b94  metal ECO    +0.300     0.00      +0.045    -       0     776,284    r26_release_chain.rst
 === ======== ============ ========== ========= ========= ======= ===== ========== ===========================================
 
 For r01 the slack is the flow SDC's, before the scan-enable paths were taken
@@ -77,3 +80,5 @@ the first chain with every power measure, in a working build with
 closing stage (committed in 73c7fb2) run afterwards on r25's routed frozen
 database, timed by the sign-off command on bench, slack, electrical and
 power only.
+r26 is the whole chain of release 1.3 from a fresh worktree of 98c4b94 with
+an empty build folder and --record, so its record check was not judged.

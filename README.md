@@ -58,30 +58,27 @@ goals on power_mw in each sign-off configuration). It is not released yet,
 and the table of targets below is still release 1.2's.
 
 r22 measured where release 1.2's power goes. r25, the first chain with every
-measure in place (commit 72dd7ae, `make signoff SIGNOFF_ARGS=--record` in a
-working build), met both power goals that it judged, but did not sign off:
-hold missed by 0.025 ns at the fast corner of the frozen design, the
-kit-update ECO had three write-data nets over 300 fF, and two own checks
-failed, which also kept the metal-only ECO from running in the chain. The
-fixes (a closing stage that repairs hold on extracted parasitics, the
-recovery ahead of the extracted-limit repair in the ECO, an excision check
-that Icarus builds, spare gates taken as open in the clock report) are
-committed. Tried on r25's databases, the closing stage gave hold +0.045 ns
-with electrical and slack passing at 54.60 mW, the kit-update ECO from it
-passed electrical, slack and frozen at 55.57 mW, and the metal-only ECO
-passed frozen, equivalence, bench and gate simulation at 55.91 mW (partial
-sign-off runs, run record r25). The chain has not been run again with
-these changes, so nothing of release 1.3 is signed off yet.
+measure in place, met both power goals that it judged but did not sign off
+(hold at the fast corner, three ECO nets over 300 fF, two own checks); the
+fixes are committed (run record r25). r26 ran the whole chain again from a
+fresh worktree of 98c4b94 with an empty build folder and
+`make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`, in 2 h 41 min: SIGNOFF
+PASS for minnow_im (30 checks passed), minnow_im_eco (31) and minnow_im_metal
+(30), the power goals included, and every own check passed on the three
+databases. With --record the record check wrote runs/signoff.csv and was not
+judged, so r26 is not the release: release 1.3 is made by a release run from
+a clean checkout of the commit that holds r26's runs/signoff.csv, without
+--record.
 
-| Power (mW, sign-off figures) | Release 1.2 frozen (r21) | r25 frozen | Release 1.2 ECO (r21) | r25 ECO |
-|---|---|---|---|---|
-| clock | 20.04 | 12.59 | 20.28 | 12.74 |
-| sequential | 23.10 | 18.71 | 23.32 | 18.84 |
-| combinational | 9.84 | 7.89 | 10.66 | 8.41 |
-| macro (8 SRAMs) | 21.46 | 15.55 | 21.46 | 15.56 |
-| leakage | 0.15 | 0.15 | 0.15 | 0.15 |
-| total | 74.44 | 54.74 | 75.72 | 55.53 |
-| goal | | 67.0 | | 68.1 |
+| Power (mW, sign-off figures) | 1.2 frozen (r21) | r26 frozen | 1.2 ECO (r21) | r26 ECO | 1.2 metal (r21) | r26 metal |
+|---|---|---|---|---|---|---|
+| clock | 20.04 | 12.27 | 20.28 | 12.47 | 20.29 | 12.95 |
+| sequential | 23.10 | 18.61 | 23.32 | 18.80 | 23.32 | 19.03 |
+| combinational | 9.84 | 7.82 | 10.66 | 8.43 | 10.66 | 8.43 |
+| macro (8 SRAMs) | 21.46 | 15.56 | 21.46 | 15.56 | 21.48 | 15.57 |
+| leakage | 0.15 | 0.15 | 0.15 | 0.15 | 0.15 | 0.15 |
+| total | 74.44 | 54.26 | 75.72 | 55.25 | 75.74 | 55.98 |
+| goal | | 67.0 | | 68.1 | | 68.1 |
 
 The measures: the statistics stream no longer reads or converts odd range
 bins that a 32-entry sorter drops; the excision side path is gated in rows
@@ -179,11 +176,19 @@ no clock-path slew check of the project's own is needed.
   statistics read term would only add SRAM reads that no output uses, and the
   set-aside analysis did not finish on such a case, so it would survive if
   drawn.
-- Release 1.3 work (r25): clk insertion at the slow corner of the frozen
-  design is 2.58 ns with the flow's extraction and 2.67 ns with the
-  sign-off's rules, against the limit of 2.7 ns, 0.26 ns more than release
-  1.2. The latest branch is rescale unit 0's stage gate, whose registers
-  reach into the east0 channel.
+- Release 1.3 work: clk insertion at the slow corner is 2.483 ns on the
+  frozen design and 2.506 ns on the ECOs (r26, with the sign-off's extraction
+  rules), against the limit of 2.7 ns, about 0.16 ns more than release 1.2.
+  The latest branches reach into the channels between the banks.
+- Release 1.3 work: the mutant draw of seed 3 leaves
+  `stage1_target_margin[2]` stuck at 0 alive; no bench run uses a
+  TARGET_MARGIN with bit 2 set near the flag limit, and the bench is locked
+  for this release.
+- The four-state simulation of the RTL prints Icarus's failures of the
+  excision side-enable assertions every cycle (r26: 1,276 messages), because
+  the unreset raise tags stay unknown when no cell is sent and an assertion
+  on an unknown expression fails in Icarus. The script judges the outputs
+  only and does not read assertion messages, so it passes.
 - The clock report takes the spare clock gates as open, so the spares'
   latency counts although they take no clock in function mode.
 - The closing stage of the frozen design routes every signal net again, as
