@@ -262,7 +262,8 @@ with the test or run that answers it.
 | P12   | The flow repairs hold on global-route        | high     | A closing stage repairs hold on the      | slack check of minnow_im |
 |       | estimates, and extraction at the fast corner |          | routed database with extracted           | (r25's database after    |
 |       | takes 0.125 ns more from a few scan hops     |          | parasitics, with the ECO's scripts and   | the closing stage:       |
-|       | (r25: -0.025 ns).                            |          | the kit as installed.                    | +0.045 ns)               |
+|       | (r25: -0.025 ns).                            |          | the kit as installed.                    | +0.045 ns; r26 and r27:  |
+|       |                                              |          |                                          | +0.057 ns)               |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------+
 | P13   | A recovery after every wire is taken off is  | medium   | The closing stage recovers no power. In  | electrical check of      |
 |       | judged on placement estimates (setup -0.06   |          | the kit-update ECO the recovery comes    | minnow_im and            |

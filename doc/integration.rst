@@ -112,6 +112,12 @@ The block's static IR drop is at most 2 % on VDD and 2 % on VSS, measured from
 its TopMetal1 pins. This is the block's share only. The SoC grid's drop to
 those pins adds to it and must be budgeted by the SoC.
 
+On the bench workload (func mode, typical corner, extracted parasitics) the
+metal-only ECO draws 55.98 mW (release 1.3, r27), of which the clock tree
+12.95 mW and the eight SRAMs 15.57 mW; its static drop is 0.084 % on VDD and
+0.071 % on VSS. The block's power budget is at most 68.1 mW (specification,
+section 15).
+
 -----------
 6 Scan
 -----------
@@ -144,11 +150,13 @@ and their BIST ports are tied off inside the block.
 7.1 Views
 =========
 
-The Makefile builds one set of views for the frozen design and one for the ECO
-with the same scripts. ``make views`` reads the routed database of the flow
-with the kit's extraction rules and writes build/views/frozen. ``make
-views-eco`` reads the ECO database with the updated rules and writes
-build/views/eco, so the ECO must have been run first. The files of each set are
+The Makefile builds one set of views for the frozen design, one for the ECO
+and one for the metal-only ECO with the same scripts. ``make views`` reads the
+frozen design's database (the closing stage's) with the kit's extraction rules
+and writes build/views/frozen. ``make views-eco`` reads the ECO database with
+the updated rules and writes build/views/eco, so the ECO must have been run
+first; ``make views-metal`` does the same for the metal-only ECO and writes
+build/views/metal. The files of each set are
 listed in the table.
 
 ============================ ==================================================
@@ -168,7 +176,7 @@ minnow_im_MODE_CORNER.sdc    constraints of the func and shift modes at each
 compare.rpt                  read-back check of the timing models
 ============================ ==================================================
 
-The SRAM placement, pins and outline are the same in both sets, so the SoC
+The SRAM placement, pins and outline are the same in all three sets, so the SoC
 floorplan does not change with the ECO.
 
 7.2 Construction and checks
@@ -201,7 +209,8 @@ arrival for -min. The arrival differs by corner, so there is one file for each
 mode and corner, and each file is right only at its own corner. The files
 source nothing and name only ports and clocks. The build reads every file again
 and requires the setup and hold slack at each port to be within 1 ps of those
-under the mode SDC. For r17 they agreed within 0.1 ps.
+under the mode SDC. For r27 (release 1.3) they agreed within 0.1 ps on all
+three sets.
 
 The timing models are written by write_timing_model, one corner in each
 session, from the func SDC of that corner without set_driving_cell, because a
@@ -219,31 +228,32 @@ inputs and the clock-to-output delays of the outputs are timed with zero port
 delays, no uncertainty and no derates, and set beside the same figures of the
 flat block with its SPEF at that corner. The build fails if a model cannot be
 read, lacks a port of the netlist or one of these arcs, or differs from the
-flat block by more than 50 ps. For r17 every figure of the models was within
-6 ps of the flat block at all three corners.
-Some of the slow-corner figures are listed in the table, in ns from the clock
+flat block by more than 50 ps. For r27 every figure of the models was within
+5 ps of the flat block at all three corners, in all three sets.
+Some of the slow-corner figures of the metal-only ECO's set (r27), the
+design that goes to the SoC, are listed in the table, in ns from the clock
 edge at the clock port. The last column gives the flat block with the 5 % OCV
 derates of sign-off, which the models leave out.
 
 ============== ================ ================ ================ ================
 Port           Arc              Model            Flat             Flat with OCV
 ============== ================ ================ ================ ================
-in_valid       setup            0.992            0.992            1.100
-in_data[0]     setup            -1.000           -1.000           -0.874
-in_data[0]     hold             1.158            1.158            1.284
-in_ready       clock to output  3.038 to 3.133   3.038 to 3.134   2.886 to 3.290
-out_ready      setup            1.196            1.196            1.306
-out_ready      hold             1.428            1.428            1.551
-out_data[0]    clock to output  2.576 to 2.605   2.577 to 2.605   2.448 to 2.735
-apb_psel       setup            1.637            1.637            1.774
-apb_pwdata[0]  hold             0.240            0.240            0.281
-apb_prdata[0]  clock to output  1.243 to 1.251   1.243 to 1.251   1.181 to 1.314
+in_valid       setup            1.165            1.165            1.294
+in_data[0]     setup            -1.334           -1.334           -1.205
+in_data[0]     hold             1.544            1.544            1.667
+in_ready       clock to output  3.475 to 3.579   3.476 to 3.579   3.302 to 3.758
+out_ready      setup            1.127            1.127            1.255
+out_ready      hold             1.429            1.429            1.549
+out_data[0]    clock to output  2.840 to 2.867   2.840 to 2.868   2.698 to 3.011
+apb_psel       setup            2.502            2.502            2.681
+apb_pwdata[0]  hold             0.196            0.196            0.241
+apb_prdata[0]  clock to output  1.231 to 1.232   1.231 to 1.232   1.169 to 1.294
 ============== ================ ================ ================ ================
 
 7.3 Clock insertion
 ===================
 
-The insertion delays of r17 are listed in the table, in ns from the clock pin to
+The insertion delays of the frozen design (r27) are listed in the table, in ns from the clock pin to
 the registers and SRAM clock pins at their active edge. The sink ranges leave
 out the OCV derates and the driver at the clock port, and equal the clock tree
 paths of the models. The falling-edge registers of clk count from the falling
@@ -253,39 +263,47 @@ balances against (section 2).
 
 ================ ============== ============== ================ ============== ================
 Corner           clk, rising    clk, falling   clk reference    pclk           pclk reference
-                 (5,369 sinks)  (564 sinks)    early, late,     (150 sinks)    early, late,
+                 (5,653 sinks)  (564 sinks)    early, late,     (156 sinks)    early, late,
                                                mean                            mean
 ================ ============== ============== ================ ============== ================
-slow_1p08V_125C  1.679 to 2.132 1.926 to 2.131 1.937, 2.141,    0.635 to 0.718 0.776, 0.858,
-                                               2.039                           0.817
-typ_1p20V_25C    1.108 to 1.446 1.267 to 1.447 1.279, 1.414,    0.410 to 0.462 0.497, 0.549,
-                                               1.347                           0.523
-fast_1p32V_m40C  0.785 to 1.054 0.904 to 1.054 0.908, 1.003,    0.284 to 0.323 0.336, 0.371,
-                                               0.956                           0.354
+slow_1p08V_125C  1.861 to 2.237 1.995 to 2.183 2.073, 2.291,    0.618 to 0.744 0.785, 0.868,
+                                               2.182                           0.827
+typ_1p20V_25C    1.224 to 1.460 1.324 to 1.455 1.357, 1.500,    0.399 to 0.482 0.522, 0.577,
+                                               1.429                           0.550
+fast_1p32V_m40C  0.862 to 1.036 0.948 to 1.038 0.954, 1.055,    0.277 to 0.332 0.344, 0.380,
+                                               1.005                           0.362
 ================ ============== ============== ================ ============== ================
 
 The clock report, which judges the 2.7 ns limit, counts the driver at the clock
-port and the derates, and gave 2.328 ns at the slow corner for r17.
+port and the derates, and gave 2.483 ns at the slow corner for r27.
 
-The ECO set of r17 has the insertion delays in the next table, with the
-updated kit. The SoC balances against the set that it uses.
+The rising clk sinks include the 152 clk spare flip-flops, which sit behind
+clock gates that are closed in the func mode. The flat column of the
+read-back report (compare.rpt) gives them no arrival and prints 0.000 as the
+flat minimum of rising clk; that figure is not an insertion delay, and the
+table gives the models' range.
+
+The ECO set and the metal-only ECO set of r27 have the insertion delays in
+the next table (the metal-only ECO's; the ECO's differ by at most 2 ps),
+with the updated kit. The SoC balances against the set that it uses.
 
 ================ ============== ============== ================ ============== ================
 Corner           clk, rising    clk, falling   clk reference    pclk           pclk reference
-                 (5,369 sinks)  (564 sinks)    early, late,     (150 sinks)    early, late,
+                 (5,653 sinks)  (564 sinks)    early, late,     (156 sinks)    early, late,
                                                mean                            mean
 ================ ============== ============== ================ ============== ================
-slow_1p08V_125C  1.715 to 2.092 1.923 to 2.079 1.950, 2.155,    0.640 to 0.723 0.790, 0.873,
-                                               2.053                           0.832
-typ_1p20V_25C    1.138 to 1.402 1.268 to 1.397 1.288, 1.423,    0.413 to 0.468 0.503, 0.556,
-                                               1.356                           0.530
-fast_1p32V_m40C  0.809 to 1.008 0.907 to 1.008 0.914, 1.010,    0.286 to 0.325 0.340, 0.375,
-                                               0.962                           0.358
+slow_1p08V_125C  1.874 to 2.263 2.012 to 2.204 2.095, 2.316,    0.622 to 0.747 0.792, 0.875,
+                                               2.206                           0.834
+typ_1p20V_25C    1.236 to 1.468 1.335 to 1.479 1.371, 1.515,    0.402 to 0.485 0.507, 0.561,
+                                               1.443                           0.534
+fast_1p32V_m40C  0.872 to 1.038 0.955 to 1.063 0.962, 1.063,    0.279 to 0.335 0.347, 0.384,
+                                               1.013                           0.366
 ================ ============== ============== ================ ============== ================
 
-Its models were within 5 ps of the flat ECO block at every corner, and its
-SDC files matched the mode SDCs within 0.1 ps. The clock report gave 2.358 ns
-of insertion and 0.419 ns of skew at the slow corner.
+Its models were within 5 ps of the flat block at every corner, and its SDC
+files matched the mode SDCs within 0.1 ps. The clock report gave 2.507 ns of
+insertion and 0.408 ns of skew at the slow corner (2.506 ns and 0.408 ns on
+the kit-update ECO).
 
 7.4 Use in the SoC
 ==================
@@ -358,7 +376,8 @@ The rules ask for no keep-out over the clock nets. The block was extracted
 without fill, however, so none of its timing figures carries fill capacitance.
 That capacitance was not measured, and no margin of the block is set aside for
 it. Fill beside the clock nets moves the skew between clock branches, on which
-the hold slack of +0.041 ns at the fast corner (r17) depends, so the SoC must
+the hold slack of +0.045 ns at the fast corner (metal-only ECO, r27)
+depends, so the SoC must
 extract the block with its fill and time it again.
 
 -----------------

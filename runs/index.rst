@@ -53,6 +53,9 @@ r25 73c7fb2  closing      +0.440     0.00      +0.0445   0       0     -        
 r26 98c4b94  sign-off     +0.605     0.00      +0.057    0       0     765,321    r26_release_chain.rst
 r26 98c4b94  ECO sign-off +0.301     0.00      +0.045    0       0     776,284    r26_release_chain.rst
 r26 98c4b94  metal ECO    +0.300     0.00      +0.045    -       0     776,284    r26_release_chain.rst
+r27 973b777  sign-off     +0.605     0.00      +0.057    0       0     765,321    r27_release.rst
+r27 973b777  ECO sign-off +0.301     0.00      +0.045    0       0     776,284    r27_release.rst
+r27 973b777  metal ECO    +0.300     0.00      +0.045    -       0     776,284    r27_release.rst
 === ======== ============ ========== ========= ========= ======= ===== ========== ===========================================
 
 For r01 the slack is the flow SDC's, before the scan-enable paths were taken
@@ -82,3 +85,5 @@ database, timed by the sign-off command on bench, slack, electrical and
 power only.
 r26 is the whole chain of release 1.3 from a fresh worktree of 98c4b94 with
 an empty build folder and --record, so its record check was not judged.
+r27 repeated it from a clean clone of 973b777 without --record and is the
+release run of release 1.3.

@@ -8,7 +8,7 @@ a 32-entry insertion sorter, and rescales the samples of rows raised by
 interference before passing the cells to detection in Doppler-row order. It
 is hardened flat on IHP SG13G2 at 100 MHz.
 
-![Routed layout of minnow_im_metal (r21, whose database is r19's to the byte in its DEF; the picture is the same): SRAMs outlined in grey at west and east, standard cells shaded by unit and density, decap cells hatched, spare clusters as squares (white for pclk flip-flops), pin groups on the edges](doc/layout.png)
+![Routed layout of minnow_im_metal (release 1.3, r27; the picture drawn from r26's database is the same to the byte): SRAMs outlined in grey at west and east, standard cells shaded by unit and density, decap cells hatched, spare clusters as squares (white for pclk flip-flops), pin groups on the edges](doc/layout.png)
 
 The block comes in three designs. minnow_im is the frozen design on the kit as
 installed, minnow_im_eco the kit-update ECO on its routed database, and
@@ -17,21 +17,64 @@ release 1.2 function, a CONTROL register whose EXCISE bit turns the rescaling
 off while rows are still judged and counted (interface specification,
 section 11). minnow_im_metal is the design that goes to the SoC.
 
-**Release 1.2 is run r21, from commit 54ee5ae.** One `make signoff
-FLOW_THREADS=8` from a clean clone of 54ee5ae into an empty build folder
+**Release 1.3 is run r27, from commit 973b777.** One `make signoff
+FLOW_THREADS=8` from a clean clone of 973b777 into an empty build folder
 built the frozen design, the kit-update ECO and the metal-only ECO and gave
-SIGNOFF PASS for all three, the record check included (minnow_im 31 checks
-passed, minnow_im_eco 32, minnow_im_metal 31), with every own check passing
-on each database, in 2 h 29 min. The run before it, r20 from 863a264, gave
-the same layouts and figures but ran with `SIGNOFF_ARGS=--record`, under
-which the record check writes the figures and is not judged; r21 judged it
-against the figures that r20 wrote. Every figure equals that of r18, r19
-and r20, whose DEF files r21 reproduced exactly. `make views`,
-`make views-eco` and `make views-metal` were built from r21, and their
-read-back reports show no row more than 0.05 ns apart. CI passed on a clean
-clone of 54ee5ae. Nothing stands in `signoff/pending`.
+SIGNOFF PASS for all three with their power goals, the record check included
+(minnow_im 31 checks passed, minnow_im_eco 32, minnow_im_metal 31), with every
+own check passing on each database, in 2 h 42 min (01:57 to 04:39 UTC). The run before it, r26
+from 98c4b94, ran the same chain in a fresh worktree with
+`SIGNOFF_ARGS=--record`, under which the record check writes the figures and
+is not judged; r27 judged them against the figures that r26 wrote, and
+every figure of the two runs is the same. `make views`, `make views-eco` and
+`make views-metal` were built from r27. CI passed on a clean clone of
+973b777 (12 min, .ci/run with env -i and an empty HOME). Nothing stands in `signoff/pending`.
 
-Changes since release 1.1:
+Release 1.3 keeps the function, constraints and targets of release 1.2 and
+draws at most 90% of its power (specification, section 15; goals on power_mw
+in each sign-off configuration). Power on the bench workload, by group, from
+the sign-off command (func mode, typical corner, extracted parasitics, the
+whole workload run as the window; the configurations set no [power] table, so
+these are the command's defaults):
+
+| Power (mW) | 1.2 frozen (r21) | 1.3 frozen (r27) | 1.2 ECO (r21) | 1.3 ECO (r27) | 1.2 metal (r21) | 1.3 metal (r27) |
+|---|---|---|---|---|---|---|
+| clock | 20.04 | 12.27 | 20.28 | 12.47 | 20.29 | 12.95 |
+| sequential | 23.10 | 18.61 | 23.32 | 18.80 | 23.32 | 19.03 |
+| combinational | 9.84 | 7.82 | 10.66 | 8.43 | 10.66 | 8.43 |
+| macro (8 SRAMs) | 21.46 | 15.56 | 21.46 | 15.56 | 21.48 | 15.57 |
+| leakage | 0.15 | 0.15 | 0.15 | 0.15 | 0.15 | 0.15 |
+| total | 74.44 | 54.26 | 75.72 | 55.25 | 75.74 | 55.98 |
+| goal | | 67.0 | | 68.1 | | 68.1 |
+| change | | -27.1% | | -27.0% | | -26.1% |
+
+Changes since release 1.2 (run records r22 to r27):
+
+- Measured first (r22): power by group, unit and clock part, gate duties and
+  SRAM duties of release 1.2, with a budget of the measures.
+- Statistics stream: odd range bins, which a 32-entry sorter drops, are
+  neither read from the SRAMs nor converted; the stream keeps its slot and
+  row-last mark (specification, section 15.2). SRAM power 21.46 to 15.56 mW.
+- Excision side path (log-magnitude, flag limit, target, gain) gated per
+  stage on the raise tag of the entering cell, and unflagged samples go
+  around the rescale multiplier, whose operands then hold (section 15.3).
+- Clock tree for power: leaf buffers sized to their span, small balancing
+  pads ending in the driver's master, gated nets' centre registers split at
+  gaps, and the spare flip-flops behind gates at their taps that open in
+  shift mode or once a metal-only ECO uses them (section 15.4). Clock power
+  20.04 to 12.27 mW.
+- Power recovery after global route in the base, and in the kit-update ECO
+  on the updated views with the banned cells as dont_use, registers held
+  (section 15.5).
+- A closing stage (`make close`) on the routed frozen database: hold repair
+  on extracted parasitics with the ECO's scripts and the kit as installed;
+  the frozen design is its database (section 15.6).
+- The RTL freeze was reopened for these enables, gates and the bypass; the
+  locked bench passes unchanged on the RTL and on all netlists, and
+  eco/release_1_2_rtl.patch is rebased.
+
+Release 1.2 was run r21, from commit 54ee5ae (SIGNOFF PASS for the three
+designs at 74.44, 75.72 and 75.74 mW). Its changes since release 1.1:
 
 - Spare cells (specification, section 13): each cluster holds two scan
   flip-flops with set and reset, two muxes, NAND2, NOR2, inverter, XOR2,
@@ -49,69 +92,31 @@ Changes since release 1.1:
   routed again; every other net keeps its wires.
 - CI runs the release 1.1 and the release 1.2 bench, coverage and mutants.
 
-## Release 1.3 in work: power recovery
-
-Release 1.3 keeps the function, constraints and targets of release 1.2 and
-must draw at most 90% of its power: 67.0 mW for minnow_im, 68.1 mW for
-minnow_im_eco and 68.1 mW for minnow_im_metal (specification, section 15;
-goals on power_mw in each sign-off configuration). It is not released yet,
-and the table of targets below is still release 1.2's.
-
-r22 measured where release 1.2's power goes. r25, the first chain with every
-measure in place, met both power goals that it judged but did not sign off
-(hold at the fast corner, three ECO nets over 300 fF, two own checks); the
-fixes are committed (run record r25). r26 ran the whole chain again from a
-fresh worktree of 98c4b94 with an empty build folder and
-`make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`, in 2 h 41 min: SIGNOFF
-PASS for minnow_im (30 checks passed), minnow_im_eco (31) and minnow_im_metal
-(30), the power goals included, and every own check passed on the three
-databases. With --record the record check wrote runs/signoff.csv and was not
-judged, so r26 is not the release: release 1.3 is made by a release run from
-a clean checkout of the commit that holds r26's runs/signoff.csv, without
---record.
-
-| Power (mW, sign-off figures) | 1.2 frozen (r21) | r26 frozen | 1.2 ECO (r21) | r26 ECO | 1.2 metal (r21) | r26 metal |
-|---|---|---|---|---|---|---|
-| clock | 20.04 | 12.27 | 20.28 | 12.47 | 20.29 | 12.95 |
-| sequential | 23.10 | 18.61 | 23.32 | 18.80 | 23.32 | 19.03 |
-| combinational | 9.84 | 7.82 | 10.66 | 8.43 | 10.66 | 8.43 |
-| macro (8 SRAMs) | 21.46 | 15.56 | 21.46 | 15.56 | 21.48 | 15.57 |
-| leakage | 0.15 | 0.15 | 0.15 | 0.15 | 0.15 | 0.15 |
-| total | 74.44 | 54.26 | 75.72 | 55.25 | 75.74 | 55.98 |
-| goal | | 67.0 | | 68.1 | | 68.1 |
-
-The measures: the statistics stream no longer reads or converts odd range
-bins that a 32-entry sorter drops; the excision side path is gated in rows
-that are not raised and unflagged samples go around the rescale multiplier;
-leaf clock buffers are sized to their span, balancing pads are small and
-the spare flip-flops sit behind gates that open in shift mode or once a
-metal-only ECO uses them; and cells on paths with slack are taken down in
-size after global route and in the kit-update ECO.
-
 ## Targets and results
 
 Each figure names the run that gave it (records in `runs/`). Every column is
-the sign-off command's and the own checks' on the release run r21; each
-figure is the same as in r20, r18 (frozen, ECO) and r19 (metal-only ECO).
+the sign-off command's and the own checks' on the release run r27; each
+figure is the same as in r26.
 
-| Target | Required | Frozen design (r21) | Kit-update ECO (r21) | Metal-only ECO (r21) |
+| Target | Required | Frozen design (r27) | Kit-update ECO (r27) | Metal-only ECO (r27) |
 |---|---|---|---|---|
 | Function | | release 1.1 | release 1.1 | release 1.2 |
-| Setup, slow corner | no violation | func +0.643 ns | func +0.681 ns | func +0.681 ns |
-| Hold, every corner and mode | no violation | +0.0065 ns (fast) | +0.076 ns (fast) | +0.076 ns (fast) |
+| Power, bench workload | at most 67.0 / 68.1 / 68.1 mW | 54.26 mW | 55.25 mW | 55.98 mW |
+| Setup, slow corner | no violation | func +0.605 ns | func +0.301 ns | func +0.300 ns |
+| Hold, every corner and mode | no violation | +0.057 ns (fast) | +0.045 ns (fast) | +0.045 ns (fast) |
 | Setup and hold uncertainty | 0.3 ns, 0.05 ns | in the SDC; sdc check passes | sdc check passes | sdc and constrained pass |
 | Port budgets | in 4.0 ns, out 5.0 ns, APB 11 ns | sdc and constrained pass | sdc and constrained pass | sdc and constrained pass |
-| clk insertion at slow | at most 2.7 ns | 2.325 ns | 2.449 ns | 2.449 ns |
-| clk skew at slow | at most 0.6 ns | 0.502 ns | 0.566 ns | 0.566 ns |
-| Starting utilization, aspect | 52%, 1.5:1 | 52.0%, 1.502 (die 5,339,780 um2) | outline unchanged (frozen check) | outline unchanged (frozen check) |
-| Static IR drop, VDD | at most 2% | 0.101% at 74.4 mW | 0.099% at 75.7 mW | 0.099% at 75.7 mW |
-| Static IR drop, VSS | at most 2% | 0.075% | 0.062% | 0.062% |
+| clk insertion at slow | at most 2.7 ns | 2.483 ns | 2.506 ns | 2.507 ns |
+| clk skew at slow | at most 0.6 ns | 0.401 ns | 0.408 ns | 0.408 ns |
+| Starting utilization, aspect | 52%, 1.5:1 | 52.25%, 1.502 (die 5,339,780 um2) | outline unchanged (frozen check) | outline unchanged (frozen check) |
+| Static IR drop, VDD | at most 2% | 0.074% at 54.3 mW | 0.084% at 55.3 mW | 0.084% at 56.0 mW |
+| Static IR drop, VSS | at most 2% | 0.066% | 0.071% | 0.071% |
 | Segment throughput | at most 4,500 cycles | 4,172 cycles (bench workload) | 4,172 cycles | 4,172 cycles (release 1.2 bench) |
-| Placed cells | about 31,000 | 30,693 logic cells, 41,382 placed | 41,816 placed | 41,816 placed, none added |
-| Spare cells | about 2%, all within 150 um | 869, 2.10%, worst 135.5 um | 869, 2.08%, all cells within 150 um | 36 used, 68 clusters still hold every kind, 85.4% of cells within 150 um of one |
-| Slew, capacitance, fanout | Liberty and kit limits | no miss | no miss | no miss (fanout at most 8) |
+| Placed cells | about 31,000 | 31,154 logic cells, 43,289 placed | 43,458 placed | 43,458 placed, none added |
+| Spare cells | about 2%, all within 150 um | 869, 2.01%, worst 135.0 um | 869, 2.00%, all cells within 150 um | 38 used, 66 clusters still hold every kind, 84.3% of cells within 150 um of one |
+| Slew, capacitance, fanout | Liberty and kit limits | no miss | no miss (worst net 593 fF of 600) | no miss (fanout at most 8) |
 | DRC (with the extra rules), LVS, antennas | clean | clean | clean | clean |
-| Scan chains | eight, chain 0 pclk, 1 to 7 within 5% | 156 and 868 to 869 flops; shift simulation passes | shift simulation passes | chains unchanged; shift simulation passes through the used spares |
+| Scan chains | eight, chain 0 pclk, 1 to 7 within 5% | 156 and 887 flops; shift simulation passes | shift simulation passes | chains unchanged; shift simulation passes through the used spares |
 | Banned cells | none after the ECO | allowed before the update | none | none |
 | SRAM placement, pins, outline | as frozen | frozen | frozen check and check_sram_frozen pass | base layers, pins, pin order, outline (frozen check); check_sram_frozen passes |
 
@@ -146,13 +151,13 @@ no clock-path slew check of the project's own is needed.
 
 ## Known weaknesses
 
-- Hold at the fast corner of the frozen design is +0.0065 ns, on scan hops
-  from out_data to spare_data in u_out_buffer. The flow repairs hold to 0.1 ns
-  on global-route estimates, and extraction takes the rest on these
-  endpoints. The ECO repairs them again (+0.076 ns).
-- clk skew of the kit-update ECO is 0.566 ns at slow against the limit of
-  0.6 ns (r17: 0.419 ns). The spare flip-flops have their own taps, which
-  brought the frozen design back to 0.502 ns.
+- Hold at the fast corner is +0.057 ns on the frozen design and +0.045 ns
+  on the ECOs (r27), from in_data into u_in_buffer's entries, against a
+  repair margin of 0.1 ns on global-route estimates. The closing stage
+  repairs hold again on extracted parasitics (it found nothing to repair in
+  r26 and r27).
+- The worst capacitance of the kit-update ECO at the slow corner is 593 fF
+  against 600 fF (place10378, r27).
 - Three control mutants survive in every draw, in both the release 1.1 and
   the release 1.2 RTL: `stats_valid` stuck at 1 in the cube control,
   `segment_delayed` without its reset in the row statistics, and the count
@@ -170,17 +175,17 @@ no clock-path slew check of the project's own is needed.
 - The DRC of the sign-off command ran without the kit's density rules, and the
   block is handed over without metal fill (integration notes, section 7.5).
 
-- Release 1.3 work (r25): the mutant draw of seed 1 misses the functional bar
+- Release 1.3 (r25): the mutant draw of seed 1 misses the functional bar
   with 25 of 30, on the release 1.3 RTL and on the release 1.2 RTL alike; the
   default draw, which sign-off uses, passes. A stuck-on mutant of the new
   statistics read term would only add SRAM reads that no output uses, and the
   set-aside analysis did not finish on such a case, so it would survive if
   drawn.
-- Release 1.3 work: clk insertion at the slow corner is 2.483 ns on the
-  frozen design and 2.506 ns on the ECOs (r26, with the sign-off's extraction
+- Release 1.3: clk insertion at the slow corner is 2.483 ns on the
+  frozen design and 2.506 ns on the ECOs (r26 and r27, with the sign-off's extraction
   rules), against the limit of 2.7 ns, about 0.16 ns more than release 1.2.
   The latest branches reach into the channels between the banks.
-- Release 1.3 work: the mutant draw of seed 3 leaves
+- Release 1.3: the mutant draw of seed 3 leaves
   `stage1_target_margin[2]` stuck at 0 alive; no bench run uses a
   TARGET_MARGIN with bit 2 set near the flag limit, and the bench is locked
   for this release.
@@ -193,6 +198,10 @@ no clock-path slew check of the project's own is needed.
   latency counts although they take no clock in function mode.
 - The closing stage of the frozen design routes every signal net again, as
   the kit-update ECO does.
+- The base's power recovery runs after global route, on estimates, and not
+  after routing on extraction as a stage of its own: in the closing stage it
+  broke setup and the capacitance limit once every wire was off (design
+  review P13). The kit-update ECO recovers power on its extraction.
 
 ## Use
 
