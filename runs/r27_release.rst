@@ -114,3 +114,15 @@ minnow_im         74.44 mW  54.26 mW  67.0 mW   -27.1%
 minnow_im_eco     75.72 mW  55.25 mW  68.1 mW   -27.0%
 minnow_im_metal   75.74 mW  55.98 mW  68.1 mW   -26.1%
 ================= ========= ========= ========= =========
+
+6 Bench runs on the gated side path
+===================================
+
+The locked bench's workload run passes on the RTL and on the three final
+netlists (bench and gatesim checks above). Its raised rows, as
+``model/gen_cases.py`` prints them when it writes the vectors (run again on
+26 December with the committed model), are 10, 11, 24, 26, 35, 46, 50, 57;
+8, 11, 13, 29, 39; 2, 6, 9, 17 to 19, 23, 29, 37, 52, 53, 56; and 0, 11, 16,
+20, 40 in its four segments. Each segment thus has raised rows followed by
+unraised ones, and each ends on row 63, which is not raised, so the run
+covers a segment that ends on an unraised row (specification, section 15.3).
