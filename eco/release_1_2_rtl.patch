@@ -128,7 +128,7 @@
    // ==========================================================================
 --- a/rtl/im_excise.sv
 +++ b/rtl/im_excise.sv
-@@ -15,6 +15,8 @@
+@@ -16,6 +16,8 @@
    input  logic [9:0]   in_target_margin,
    input  logic         in_row_first,
    input  logic         in_segment_last,
@@ -137,7 +137,7 @@
    output logic         out_valid,
    output logic [127:0] out_data,
    output logic [3:0]   out_flag,
-@@ -323,6 +325,12 @@
+@@ -314,6 +316,12 @@
  
    logic [9:0]  difference [4];
    logic [12:0] gain       [4];
@@ -150,7 +150,7 @@
  
    // An unflagged channel gets a gain of 4096 (1.0), at which the multiplier
    // would return its sample unchanged. The rescale passes such a sample around
-@@ -330,7 +338,7 @@
+@@ -321,7 +329,7 @@
    always_comb begin
      for (int channel = 0; channel < 4; channel++) begin
        difference[channel] = stage3_log_mag[channel] - stage3_target;
@@ -159,7 +159,7 @@
          gain[channel] = antilog_table(difference[channel][5:0]) >> difference[channel][9:6];
        end else begin
          gain[channel] = 13'd4096;
-@@ -358,7 +366,7 @@
+@@ -386,7 +394,7 @@
    logic [3:0] flag_delayed [4:STAGES];
  
    always_ff @(posedge tail_clk) begin
@@ -168,7 +168,7 @@
      for (int stage = 5; stage <= STAGES; stage++) begin
        flag_delayed[stage] <= flag_delayed[stage - 1];
      end
-@@ -474,4 +482,57 @@
+@@ -504,4 +512,59 @@
      end
    end
  
@@ -217,18 +217,20 @@
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    if (segment_taken && !close_enable) begin
-+      assert (excise_queue_count != 2'd2);
-+    end
-+    if (close_enable) begin
-+      assert (excise_queue_count != 2'd0);
++    if (!scan_mode) begin
++      if (segment_taken && !close_enable) begin
++        assert (excise_queue_count != 2'd2);
++      end
++      if (close_enable) begin
++        assert (excise_queue_count != 2'd0);
++      end
 +    end
 +  end
 +
  endmodule
 --- a/rtl/im_row_stats.sv
 +++ b/rtl/im_row_stats.sv
-@@ -22,7 +22,8 @@
+@@ -23,7 +23,8 @@
    output logic         floor_raised,
    output logic [9:0]   floor_ref_floor,
    output logic [9:0]   floor_target_margin,
@@ -238,7 +240,7 @@
  );
  
    // ==========================================================================
-@@ -42,6 +43,7 @@
+@@ -43,6 +44,7 @@
    assign cell_insert           = cell_valid && (SORT_ENTRIES == 64 || !cell_range[0]);
    assign cell_read             = cell_valid && cell_row_last;
    assign cell_first_of_segment = cell_valid && cell_segment_first;
@@ -257,7 +259,7 @@
    logic                 floor_valid;
    logic [9:0]           floor_value;
    logic                 floor_raised;
-@@ -204,7 +206,8 @@
+@@ -206,7 +208,8 @@
      .floor_raised         (floor_raised),
      .floor_ref_floor      (floor_ref_floor),
      .floor_target_margin  (floor_target_margin),
@@ -267,7 +269,7 @@
    );
  
    // ==========================================================================
-@@ -272,6 +275,8 @@
+@@ -276,6 +279,8 @@
      .in_target_margin      (head_target_margin),
      .in_row_first          (head_row_first),
      .in_segment_last       (head_segment_last),
@@ -276,7 +278,7 @@
      .out_valid             (excise_valid),
      .out_data              (excise_data),
      .out_flag              (excise_flag),
-@@ -315,6 +320,7 @@
+@@ -319,6 +324,7 @@
    logic [9:0]  staged_raise_margin;
    logic [9:0]  staged_target_margin;
    logic [9:0]  staged_ref_floor;
@@ -284,7 +286,7 @@
    logic        commit_request;
    logic        commit_pending;
    logic [31:0] counts_value;
-@@ -335,6 +341,7 @@
+@@ -339,6 +345,7 @@
      .staged_raise_margin  (staged_raise_margin),
      .staged_target_margin (staged_target_margin),
      .staged_ref_floor     (staged_ref_floor),
@@ -292,7 +294,7 @@
      .commit_request       (commit_request),
      .commit_pending       (commit_pending),
      .counts_value         (counts_value)
-@@ -349,6 +356,7 @@
+@@ -353,6 +360,7 @@
      .staged_raise_margin  (staged_raise_margin),
      .staged_target_margin (staged_target_margin),
      .staged_ref_floor     (staged_ref_floor),
@@ -300,7 +302,7 @@
      .commit_pending       (commit_pending),
      .counts_value         (counts_value),
      .clk                  (clk),
-@@ -358,6 +366,7 @@
+@@ -362,6 +370,7 @@
      .config_raise_margin  (config_raise_margin),
      .config_target_margin (config_target_margin),
      .config_ref_floor     (config_ref_floor),

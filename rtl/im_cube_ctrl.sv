@@ -8,6 +8,7 @@ module im_cube_ctrl #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
+  input  logic                  scan_mode,
 
   // write stream source
   input  logic                  cell_available,
@@ -424,14 +425,18 @@ module im_cube_ctrl #(
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    assert (rows_outstanding <= 3'd4);
-    assert (write_lead <= 13'd4096);
+    if (!scan_mode) begin
+      assert (rows_outstanding <= 3'd4);
+      assert (write_lead <= 13'd4096);
+    end
   end
 
   // S's request of the previous cycle sits in the bank that E owns now. With
   // 32 sorter entries it must leave that bank idle on an odd range bin.
   always_ff @(posedge clk) begin
-    assert (SORT_ENTRIES == 64 || !(stats_stage_range[1][0] && ((bank_men | bank_ren) & excise_slot) != 4'd0));
+    if (!scan_mode) begin
+      assert (SORT_ENTRIES == 64 || !(stats_stage_range[1][0] && ((bank_men | bank_ren) & excise_slot) != 4'd0));
+    end
   end
 
 endmodule

@@ -6,6 +6,7 @@ module im_excise (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         scan_mode,
   input  logic         advance,
   input  logic         in_valid,
   input  logic [127:0] in_data,
@@ -162,16 +163,6 @@ module im_excise (
       .scan_en   (scan_en),
       .gated_clk (side_clk[stage])
     );
-  end
-
-  // side stages hold only for cells that are not raised
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      assert (side_enable[1] || !in_raised);
-      assert (side_enable[2] || !stage1_raised);
-      assert (side_enable[3] || !stage2_raised);
-      assert (side_enable[4] || !stage3_raised);
-    end
   end
 
   // ==========================================================================
@@ -351,6 +342,43 @@ module im_excise (
     end
   end
 
+  // A raised cell that advances into a side stage loads its side registers.
+  // The loads are taken from each stage's inputs and compared one cycle later,
+  // apart from side_enable, so that a gate on the wrong tag or stage shows.
+  logic [4:1]  side_check_due;
+  logic [29:0] side_check_stage1;
+  logic [20:0] side_check_stage2;
+  logic [49:0] side_check_stage3;
+  logic [51:0] side_check_stage4;
+
+  always_ff @(posedge clk) begin
+    side_check_due[1] <= advance && in_raised;
+    side_check_due[2] <= advance && stage1_raised;
+    side_check_due[3] <= advance && stage2_raised;
+    side_check_due[4] <= advance && stage3_raised;
+    side_check_stage1 <= {in_floor, in_target_margin, in_ref_floor};
+    side_check_stage2 <= {{1'b0, stage1_floor} + {1'b0, stage1_target_margin}, stage1_ref_floor};
+    side_check_stage3 <= {target, log_mag[3], log_mag[2], log_mag[1], log_mag[0]};
+    side_check_stage4 <= {gain[3], gain[2], gain[1], gain[0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!scan_mode) begin
+      if (side_check_due[1]) begin
+        assert ({stage1_floor, stage1_target_margin, stage1_ref_floor} == side_check_stage1);
+      end
+      if (side_check_due[2]) begin
+        assert ({stage2_flag_limit, stage2_ref_floor} == side_check_stage2);
+      end
+      if (side_check_due[3]) begin
+        assert ({stage3_target, stage3_log_mag[3], stage3_log_mag[2], stage3_log_mag[1], stage3_log_mag[0]} == side_check_stage3);
+      end
+      if (side_check_due[4]) begin
+        assert ({stage4_gain[3], stage4_gain[2], stage4_gain[1], stage4_gain[0]} == side_check_stage4);
+      end
+    end
+  end
+
   // ==========================================================================
   // Stages 5 to 7: rescale
   // ==========================================================================
@@ -386,7 +414,7 @@ module im_excise (
 
   // saturation never acts
   always_ff @(posedge clk) begin
-    if (advance && valid[STAGES - 1]) begin
+    if (!scan_mode && advance && valid[STAGES - 1]) begin
       assert (clamped == 8'd0);
     end
   end
@@ -402,7 +430,7 @@ module im_excise (
 
   // bypassed channels have a gain of 1.0
   always_ff @(posedge clk) begin
-    if (advance && valid[4]) begin
+    if (!scan_mode && advance && valid[4]) begin
       for (int channel = 0; channel < 4; channel++) begin
         if (!flag_delayed[4][channel]) begin
           assert (checked_gain[channel] == 13'd4096);

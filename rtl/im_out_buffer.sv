@@ -6,6 +6,7 @@ module im_out_buffer (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         scan_mode,
 
   // excision read credits
   input  logic         read_issue,
@@ -212,9 +213,11 @@ module im_out_buffer (
 
   // Skid and output buffer never overflow
   always_ff @(posedge clk) begin
-    assert (!(write_valid & skid_valid[SKID_DEPTH-1] & ~skid_pop));
-    assert (!(push & spare_valid));
-    assert (credit <= 3'(SKID_DEPTH));
+    if (!scan_mode) begin
+      assert (!(write_valid & skid_valid[SKID_DEPTH-1] & ~skid_pop));
+      assert (!(push & spare_valid));
+      assert (credit <= 3'(SKID_DEPTH));
+    end
   end
 
 endmodule

@@ -8,6 +8,7 @@ module im_row_stats #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         scan_mode,
   input  logic         cell_valid,
   input  logic [127:0] cell_data,
   input  logic [5:0]   cell_range,
@@ -238,13 +239,15 @@ module im_row_stats #(
   // Checks
   // ==========================================================================
 
-  // overflow and underflow
+  // overflow and underflow, in the functional mode
   always_ff @(posedge clk) begin
-    if (sorted_valid && !floor_pop) begin
-      assert (count != 3'(DEPTH));
-    end
-    if (floor_pop) begin
-      assert (count != 3'd0);
+    if (!scan_mode) begin
+      if (sorted_valid && !floor_pop) begin
+        assert (count != 3'(DEPTH));
+      end
+      if (floor_pop) begin
+        assert (count != 3'd0);
+      end
     end
   end
 

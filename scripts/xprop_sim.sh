@@ -98,8 +98,15 @@ iverilog -g2012 -DFUNCTIONAL -s xprop_tb -o "$WORK/xprop.vvp" \
 
 status=0
 timeout 600 vvp -n "$WORK/xprop.vvp" > "$WORK/xprop.log" 2>&1 || status=$?
-grep -v "^VCD\|\$finish\|^FAIL$\|^PASS$" "$WORK/xprop.log" || true
+grep -v "^VCD\|\$finish\|^FAIL$\|^PASS$\|^ERROR: \|^       Time: " "$WORK/xprop.log" || true
 if [[ $status -ne 0 ]] || ! grep -q "^PASS$" "$WORK/xprop.log"; then
     fail "unknown control outputs or a broken run, see $WORK/xprop.log"
+fi
+
+# Icarus reports a failed assertion as ERROR and runs on
+ASSERTIONS=$(grep -c "^ERROR: " "$WORK/xprop.log" || true)
+if [[ $ASSERTIONS -gt 0 ]]; then
+    grep -m4 -A1 "^ERROR: " "$WORK/xprop.log"
+    fail "$ASSERTIONS assertion failures, see $WORK/xprop.log"
 fi
 echo "xprop_sim: PASS"

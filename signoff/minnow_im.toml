@@ -115,6 +115,16 @@ command = "make xprop-sim"
 says    = "xprop_sim: FAIL"
 
 [[fault]]
+patch   = "tests/faults/unreset_tag_assertion.patch"
+command = "make xprop-sim"
+says    = "assertion failures"
+
+[[fault]]
+patch   = "tests/faults/side_gate_closed.patch"
+command = "make bench"
+says    = "u_excise: 'assert' failed"
+
+[[fault]]
 name    = "chain_list_length"
 build   = "python3 tests/faults/move_chain_entry.py build/flow/results/ihp-sg13g2/minnow_im/base/scan_chains.txt"
 command = "make scan-sim"
