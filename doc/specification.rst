@@ -510,6 +510,11 @@ change, with the scan port budget at its input. The shift mode therefore
 leaves scan_en free and times its paths with both values, and the functional
 mode holds it at 0.
 
+The RTL's assertions are checked only while scan_mode is 0. In the shift mode
+scan_en opens every clock gate, so counts, credits and queue occupancies stop
+following the functional rules, and the state stays arbitrary until both
+resets have acted.
+
 -------------
 8 Floorplan
 -------------
@@ -1076,8 +1081,9 @@ with every advance, as in release 1.2. The side path, which forms the flags,
 the target and the gains, serves raised rows alone. Each side stage has its own
 clock gate, enabled by advance and the raise tag of the cell that enters the
 stage, so a side stage holds while unraised cells pass and the last cell of a
-raised row still gets through every side stage behind them. The RTL asserts
-that a side stage holds only for a cell that is not raised.
+raised row still gets through every side stage behind them. At each advance
+the RTL asserts that every side stage which took a raised cell at the advance
+before holds the values that the cell brought from the stage ahead of it.
 
 Each rescale unit takes its channel's flag at stage 4 as a scale tag. An
 unflagged sample enters the carry-save tree as zero, the partial-product

@@ -137,10 +137,10 @@
    output logic         out_valid,
    output logic [127:0] out_data,
    output logic [3:0]   out_flag,
-@@ -314,6 +316,12 @@
+@@ -355,6 +357,12 @@
+   // ==========================================================================
  
    logic [9:0]  difference [4];
-   logic [12:0] gain       [4];
 +  logic        excise_head;
 +  logic [3:0]  select_flag;
 +
@@ -150,7 +150,7 @@
  
    // An unflagged channel gets a gain of 4096 (1.0), at which the multiplier
    // would return its sample unchanged. The rescale passes such a sample around
-@@ -321,7 +329,7 @@
+@@ -362,7 +370,7 @@
    always_comb begin
      for (int channel = 0; channel < 4; channel++) begin
        difference[channel] = stage3_log_mag[channel] - stage3_target;
@@ -159,7 +159,7 @@
          gain[channel] = antilog_table(difference[channel][5:0]) >> difference[channel][9:6];
        end else begin
          gain[channel] = 13'd4096;
-@@ -386,7 +394,7 @@
+@@ -389,7 +397,7 @@
    logic [3:0] flag_delayed [4:STAGES];
  
    always_ff @(posedge tail_clk) begin
@@ -168,7 +168,7 @@
      for (int stage = 5; stage <= STAGES; stage++) begin
        flag_delayed[stage] <= flag_delayed[stage - 1];
      end
-@@ -504,4 +512,59 @@
+@@ -507,4 +515,57 @@
      end
    end
  
@@ -217,13 +217,11 @@
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    if (!scan_mode) begin
-+      if (segment_taken && !close_enable) begin
-+        assert (excise_queue_count != 2'd2);
-+      end
-+      if (close_enable) begin
-+        assert (excise_queue_count != 2'd0);
-+      end
++    if (segment_taken && !close_enable) begin
++      assert (scan_mode || excise_queue_count != 2'd2);
++    end
++    if (close_enable) begin
++      assert (scan_mode || excise_queue_count != 2'd0);
 +    end
 +  end
 +

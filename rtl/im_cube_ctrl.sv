@@ -425,18 +425,14 @@ module im_cube_ctrl #(
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (!scan_mode) begin
-      assert (rows_outstanding <= 3'd4);
-      assert (write_lead <= 13'd4096);
-    end
+    assert (scan_mode || rows_outstanding <= 3'd4);
+    assert (scan_mode || write_lead <= 13'd4096);
   end
 
   // S's request of the previous cycle sits in the bank that E owns now. With
   // 32 sorter entries it must leave that bank idle on an odd range bin.
   always_ff @(posedge clk) begin
-    if (!scan_mode) begin
-      assert (SORT_ENTRIES == 64 || !(stats_stage_range[1][0] && ((bank_men | bank_ren) & excise_slot) != 4'd0));
-    end
+    assert (scan_mode || SORT_ENTRIES == 64 || !(stats_stage_range[1][0] && ((bank_men | bank_ren) & excise_slot) != 4'd0));
   end
 
 endmodule

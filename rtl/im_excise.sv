@@ -148,11 +148,25 @@ module im_excise (
   // gain) serves raised rows only. Each side stage has its own gate, enabled
   // by the raise tag of the cell that enters it, so that the last cell of a
   // raised row still gets through every side stage behind unraised cells.
-  logic       stage1_raised;
-  logic       stage2_raised;
-  logic       stage3_raised;
-  logic [4:1] side_enable;
-  logic [4:1] side_clk;
+  logic            stage1_raised;
+  logic            stage2_raised;
+  logic            stage3_raised;
+  logic [4:1]      side_enable;
+  logic [4:1]      side_clk;
+
+  // stage registers read by the side check
+  logic [STAGES:1] valid;
+  logic [9:0]      log_mag              [4];
+  logic [9:0]      stage1_floor;
+  logic [9:0]      stage1_target_margin;
+  logic [9:0]      stage1_ref_floor;
+  logic [10:0]     stage2_flag_limit;
+  logic [9:0]      stage2_ref_floor;
+  logic [9:0]      target;
+  logic [9:0]      stage3_target;
+  logic [9:0]      stage3_log_mag       [4];
+  logic [12:0]     gain                 [4];
+  logic [12:0]     stage4_gain          [4];
 
   assign side_enable = {stage3_raised, stage2_raised, stage1_raised, in_raised} & {4{advance}};
 
@@ -165,11 +179,48 @@ module im_excise (
     );
   end
 
+  // At each advance, a side stage that took a valid raised cell at the
+  // advance before still holds the values that the cell brought. The values
+  // are taken from each stage's inputs, apart from side_enable, so that a gate
+  // on the wrong tag or stage shows. The check registers are left out of
+  // synthesis, so that they cannot move the netlist.
+  always_ff @(posedge clk) begin
+    if (advance) begin
+`ifndef SYNTHESIS
+      begin : side_check
+        static logic [4:1] due = '0;
+        logic [29:0] stage1;
+        logic [20:0] stage2;
+        logic [49:0] stage3;
+        logic [51:0] stage4;
+
+        if (due[1]) begin
+          assert (scan_mode || {stage1_floor, stage1_target_margin, stage1_ref_floor} == stage1);
+        end
+        if (due[2]) begin
+          assert (scan_mode || {stage2_flag_limit, stage2_ref_floor} == stage2);
+        end
+        if (due[3]) begin
+          assert (scan_mode || {stage3_target, stage3_log_mag[3], stage3_log_mag[2], stage3_log_mag[1], stage3_log_mag[0]} == stage3);
+        end
+        if (due[4]) begin
+          assert (scan_mode || {stage4_gain[3], stage4_gain[2], stage4_gain[1], stage4_gain[0]} == stage4);
+        end
+
+        due    <= {valid[3] && stage3_raised, valid[2] && stage2_raised, valid[1] && stage1_raised, in_valid && in_raised};
+        stage1 <= {in_floor, in_target_margin, in_ref_floor};
+        stage2 <= {{1'b0, stage1_floor} + {1'b0, stage1_target_margin}, stage1_ref_floor};
+        stage3 <= {target, log_mag[3], log_mag[2], log_mag[1], log_mag[0]};
+        stage4 <= {gain[3], gain[2], gain[1], gain[0]};
+      end
+`endif
+    end
+  end
+
   // ==========================================================================
   // Valid bits
   // ==========================================================================
 
-  logic [STAGES:1] valid;
 
   always_ff @(posedge tail_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -185,7 +236,6 @@ module im_excise (
   // Stages 1 and 2: log-magnitude
   // ==========================================================================
 
-  logic [9:0] log_mag [4];
 
   for (genvar channel = 0; channel < 4; channel++) begin : log_block
     im_log_magnitude log_unit (
@@ -199,9 +249,6 @@ module im_excise (
   end
 
   logic [127:0] stage1_data;
-  logic [9:0]   stage1_floor;
-  logic [9:0]   stage1_target_margin;
-  logic [9:0]   stage1_ref_floor;
   logic         stage1_row_first;
   logic         stage1_segment_last;
 
@@ -219,8 +266,6 @@ module im_excise (
   end
 
   logic [127:0] stage2_data;
-  logic [10:0]  stage2_flag_limit;
-  logic [9:0]   stage2_ref_floor;
   logic         stage2_row_first;
   logic         stage2_segment_last;
 
@@ -243,7 +288,6 @@ module im_excise (
   logic [9:0] candidate      [5];
   logic [4:0] at_most        [5];
   logic [4:0] minimum_select;
-  logic [9:0] target;
   logic [3:0] flag;
 
   always_comb begin
@@ -288,8 +332,6 @@ module im_excise (
 
   logic [127:0] stage3_data;
   logic [3:0]   stage3_flag;
-  logic [9:0]   stage3_target;
-  logic [9:0]   stage3_log_mag [4];
   logic         stage3_row_first;
   logic         stage3_segment_last;
 
@@ -313,7 +355,6 @@ module im_excise (
   // ==========================================================================
 
   logic [9:0]  difference [4];
-  logic [12:0] gain       [4];
 
   // An unflagged channel gets a gain of 4096 (1.0), at which the multiplier
   // would return its sample unchanged. The rescale passes such a sample around
@@ -330,7 +371,6 @@ module im_excise (
   end
 
   logic [127:0] stage4_data;
-  logic [12:0]  stage4_gain [4];
 
   always_ff @(posedge stage4_clk) begin
     stage4_data <= stage3_data;
@@ -339,43 +379,6 @@ module im_excise (
   always_ff @(posedge side_clk[4]) begin
     for (int channel = 0; channel < 4; channel++) begin
       stage4_gain[channel] <= gain[channel];
-    end
-  end
-
-  // A raised cell that advances into a side stage loads its side registers.
-  // The loads are taken from each stage's inputs and compared one cycle later,
-  // apart from side_enable, so that a gate on the wrong tag or stage shows.
-  logic [4:1]  side_check_due;
-  logic [29:0] side_check_stage1;
-  logic [20:0] side_check_stage2;
-  logic [49:0] side_check_stage3;
-  logic [51:0] side_check_stage4;
-
-  always_ff @(posedge clk) begin
-    side_check_due[1] <= advance && in_raised;
-    side_check_due[2] <= advance && stage1_raised;
-    side_check_due[3] <= advance && stage2_raised;
-    side_check_due[4] <= advance && stage3_raised;
-    side_check_stage1 <= {in_floor, in_target_margin, in_ref_floor};
-    side_check_stage2 <= {{1'b0, stage1_floor} + {1'b0, stage1_target_margin}, stage1_ref_floor};
-    side_check_stage3 <= {target, log_mag[3], log_mag[2], log_mag[1], log_mag[0]};
-    side_check_stage4 <= {gain[3], gain[2], gain[1], gain[0]};
-  end
-
-  always_ff @(posedge clk) begin
-    if (!scan_mode) begin
-      if (side_check_due[1]) begin
-        assert ({stage1_floor, stage1_target_margin, stage1_ref_floor} == side_check_stage1);
-      end
-      if (side_check_due[2]) begin
-        assert ({stage2_flag_limit, stage2_ref_floor} == side_check_stage2);
-      end
-      if (side_check_due[3]) begin
-        assert ({stage3_target, stage3_log_mag[3], stage3_log_mag[2], stage3_log_mag[1], stage3_log_mag[0]} == side_check_stage3);
-      end
-      if (side_check_due[4]) begin
-        assert ({stage4_gain[3], stage4_gain[2], stage4_gain[1], stage4_gain[0]} == side_check_stage4);
-      end
     end
   end
 
@@ -414,8 +417,8 @@ module im_excise (
 
   // saturation never acts
   always_ff @(posedge clk) begin
-    if (!scan_mode && advance && valid[STAGES - 1]) begin
-      assert (clamped == 8'd0);
+    if (advance && valid[STAGES - 1]) begin
+      assert (scan_mode || clamped == 8'd0);
     end
   end
 
@@ -430,10 +433,10 @@ module im_excise (
 
   // bypassed channels have a gain of 1.0
   always_ff @(posedge clk) begin
-    if (!scan_mode && advance && valid[4]) begin
+    if (advance && valid[4]) begin
       for (int channel = 0; channel < 4; channel++) begin
         if (!flag_delayed[4][channel]) begin
-          assert (checked_gain[channel] == 13'd4096);
+          assert (scan_mode || checked_gain[channel] == 13'd4096);
         end
       end
     end

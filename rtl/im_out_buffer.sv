@@ -211,13 +211,11 @@ module im_out_buffer (
   // Checks
   // ==========================================================================
 
-  // Skid and output buffer never overflow
+  // Skid and output buffer never overflow, in the functional mode
   always_ff @(posedge clk) begin
-    if (!scan_mode) begin
-      assert (!(write_valid & skid_valid[SKID_DEPTH-1] & ~skid_pop));
-      assert (!(push & spare_valid));
-      assert (credit <= 3'(SKID_DEPTH));
-    end
+    assert (scan_mode || !(write_valid & skid_valid[SKID_DEPTH-1] & ~skid_pop));
+    assert (scan_mode || !(push & spare_valid));
+    assert (scan_mode || credit <= 3'(SKID_DEPTH));
   end
 
 endmodule

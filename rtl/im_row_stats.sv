@@ -241,13 +241,11 @@ module im_row_stats #(
 
   // overflow and underflow, in the functional mode
   always_ff @(posedge clk) begin
-    if (!scan_mode) begin
-      if (sorted_valid && !floor_pop) begin
-        assert (count != 3'(DEPTH));
-      end
-      if (floor_pop) begin
-        assert (count != 3'd0);
-      end
+    if (sorted_valid && !floor_pop) begin
+      assert (scan_mode || count != 3'(DEPTH));
+    end
+    if (floor_pop) begin
+      assert (scan_mode || count != 3'd0);
     end
   end
 
