@@ -68,7 +68,11 @@ presetn   pclk    4 pclk cycles (100 ns)     registers to reset values, streams
 ========= ======= ========================== ===================================
 
 The rst_n minimum assumes pclk at 40 MHz. With a slower pclk, rst_n must also
-last at least four pclk periods. Either reset may be applied alone at any time.
+last at least four pclk periods. pclk must not be slower than 1 MHz while it
+runs. It may stop between APB accesses while both resets are high. The streams
+run on, COUNTS shows the newest segment once pclk runs again, and after rst_n
+no segment starts until pclk has sent the set. Either reset may be applied
+alone at any time.
 Both must be asserted together at power-up, because the configuration sent to
 clk receives its first values from the automatic commit after presetn.
 

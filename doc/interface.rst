@@ -100,7 +100,9 @@ rules below hold for both streams.
 In steady state in_ready falls for one cycle in 65 and for about 15 cycles at
 each segment start, and out_valid does the same while out_ready is held high.
 in_ready also falls when the cube memory holds a full segment that the output
-has not yet taken. No cell is lost or repeated for any pattern of in_valid and
+has not yet taken. With out_ready held low, in_ready stays 0 once 4,108 to
+4,115 accepted cells have not left the output, or 4,100 if no set has arrived
+since rst_n. No cell is lost or repeated for any pattern of in_valid and
 out_ready.
 
 -------------
@@ -152,22 +154,24 @@ The segment boundary inside the block is not visible at the ports, so the rule
 for checking is as follows. A set that has arrived in clk before input position
 4,032 of segment n has been accepted is used from segment n on at the latest. A
 set is never used for part of a segment, and a later segment never uses an
-older set than an earlier segment. A set arrives in clk a few clk cycles after
-the pclk edge that completes the COMMIT write, or after the end of an earlier
-transfer (below).
+older set than an earlier segment. A set arrives in clk within one pclk cycle
+and four clk cycles after the pclk edge that completes the COMMIT write, or
+after the end of an earlier transfer (below).
 
 COMMIT bit 0 reads 1 from the pclk edge that completes the commit write until
-the set has been acknowledged by clk. The automatic commit of the reset values
-after presetn, and the transfer that clk requests after rst_n, do not set it.
+the set has been acknowledged by clk. It reads 0 again within five pclk cycles
+and four clk cycles of that edge when no transfer is under way. The automatic
+commit of the reset values after presetn, and the transfer that clk requests
+after rst_n, do not set it.
 
 -----------
 6 Counts
 -----------
 
-COUNTS is updated as one 32-bit word a few pclk cycles after the segment's last
-cell has passed the counting stage of the excision pipeline. When out_ready is
-low, this can happen before the segment's last cells have left the output. A
-read never mixes two segments.
+COUNTS is updated as one 32-bit word within four pclk cycles and two clk cycles
+after the segment's last cell has passed the counting stage of the excision
+pipeline. When out_ready is low, this can happen before the segment's last
+cells have left the output. A read never mixes two segments.
 
 ---------------
 7 APB timing
@@ -267,14 +271,17 @@ COUNTS read while it updates       The read returns the whole previous word or t
                                    word. Which one is free.
 Segment closing while a count      The new word waits and is sent when the transfer ends. If
 transfer is under way              several segments close meanwhile (only while presetn holds
-                                   the pclk side), only the newest is sent, and the segment
-                                   number in COUNTS shows the gap.
+                                   the pclk side or pclk is stopped), only the newest is
+                                   sent, and the segment number in COUNTS shows the gap.
 presetn during a count transfer    After release COUNTS reads 0 or the word in transfer, and
                                    from the next segment on the counts of each segment.
 presetn during a configuration     The set in transfer may or may not be applied. The reset
 transfer                           values follow and take effect as for presetn alone.
 rst_n during a configuration       After release clk receives the set that was in transfer,
 transfer                           followed by any remembered commit.
+COMMIT while rst_n is low          Sent after release, with the values staged at the commit
+                                   or those staged when the resend of section 8 ends. Which
+                                   one is free.
 APB access in the first pclk       The access waits while apb_pready = 0 and then completes
 cycle after presetn                against the reset values. COMMIT reads 0 unless a
                                    commit has been written since.

@@ -152,10 +152,11 @@ channel is rescaled with its phase kept to the target T, the smallest
 log-magnitude of the cell capped at the reference floor. An unflagged channel,
 and every channel of a row that is not raised, passes unchanged with flag 0.
 
-rnd rounds to nearest with ties away from zero. The rounding and the saturation
-follow the rounding and overflow detection algorithms in "Miaudio: matriz de
-mistura de áudio", section 3.3.2 (Bloco Aritmético: Desenvolvimento da Matriz),
-parts "Algoritmo de Arredondamento" and "Algoritmo de Detecção de Overflow".
+rnd rounds to nearest with ties away from zero. It applies the rounding
+algorithm of "Miaudio: matriz de mistura de áudio", section 3.3.2 (Bloco
+Aritmético: Desenvolvimento da Matriz), part "Algoritmo de Arredondamento", to
+the magnitude of p and restores the sign. The saturation follows the overflow
+detection algorithm of that section, part "Algoritmo de Detecção de Overflow".
 Because G never exceeds 4,096, the clamp cannot act. It is kept, and the RTL
 carries an assertion that it never acts.
 
@@ -471,8 +472,9 @@ The holding registers (36 bits in pclk, 32 bits in clk) have no reset and are
 loaded only when a transfer starts. A reset of either side cannot change them
 while the other side may sample them. After rst_n, clk keeps need_config = 1
 until it captures a set. Synchronised to pclk, need_config starts a transfer of
-the holding registers as they are, without reloading them from staging. The
-held data paths are constrained to one clk period (10 ns), which is shorter
+the holding registers as they are, without reloading them from staging. A
+written or automatic commit that is waiting at that moment reloads them first.
+The held data paths are constrained to one clk period (10 ns), which is shorter
 than the two cycles of the receiving clock between the req edge and the
 capture.
 
