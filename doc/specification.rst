@@ -468,12 +468,17 @@ and ack. The rules are the same in both directions.
 - The sender lowers req when its synchronised ack = 1. The receiver lowers ack
   when its synchronised req = 0.
 
-The holding registers (36 bits in pclk, 32 bits in clk) have no reset and are
-loaded only when a transfer starts. A reset of either side cannot change them
-while the other side may sample them. After rst_n, clk keeps need_config = 1
-until it captures a set. Synchronised to pclk, need_config starts a transfer of
-the holding registers as they are, without reloading them from staging. A
-written or automatic commit that is waiting at that moment reloads them first.
+The holding registers (36 bits in pclk, 32 bits in clk) have no reset. The clk
+holding registers are loaded only when a transfer starts, so rst_n cannot
+change them while pclk may sample them. The pclk holding registers are loaded
+when a transfer starts and also at every pclk edge while presetn is low,
+because the automatic commit then waits with the handshake idle. A presetn
+asserted while clk captures a set can therefore give clk a mix of the old set
+and the reset values until the reset values arrive. After rst_n, clk keeps
+need_config = 1 until it captures a set. Synchronised to pclk, need_config
+starts a transfer of the holding registers as they are, without reloading them
+from staging. A written or automatic commit that is waiting at that moment
+reloads them first.
 The held data paths are constrained to one clk period (10 ns), which is shorter
 than the two cycles of the receiving clock between the req edge and the
 capture.

@@ -83,8 +83,8 @@ module im_cdc_handshake (
 
   assign commit_pending = user_pending | (config_request & user_transfer);
 
-  // The holding registers have no reset, so neither reset can change them
-  // while clk may still sample them.
+  // The holding registers have no reset. While presetn is low the automatic
+  // commit waits with the handshake idle, so they reload at every pclk edge.
   im_clock_gate u_config_holding_gate (
     .clk       (pclk),
     .enable    (config_start & config_reload),
