@@ -62,7 +62,7 @@
       "+test=commit",
       "+test=extremes",
       "+test=clk_reset",
-      "+test=apb_reset",
+      "+test=apb_reset +shift=2000",
       "+test=reset_sweep +reset=clk +transfer=config",
       "+test=reset_sweep +reset=clk +transfer=counts",
       "+test=reset_sweep +reset=apb"
