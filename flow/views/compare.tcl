@@ -25,8 +25,11 @@ set ports {
 }
 set arcs_of {input {setup hold} output {max min}}
 
-# Model against flat block, and written SDC against mode SDC
-set tolerance     0.050
+# Model against flat block, and written SDC against mode SDC. Models built on
+# the SPEF of their corner agree with the flat block within 6 ps, while nominal
+# wires in place of the fast corner's move most port arcs by 20 to 60 ps, so
+# rows are held to 10 ps.
+set tolerance     0.010
 set sdc_tolerance 0.001
 
 # ------------------------------------------------------------------------------
@@ -296,9 +299,10 @@ proc session {tool log} {
 
 set rows [dict create]
 foreach corner $::env(VIEWS_CORNERS) {
-    require VIEWS_LIBS_$corner
+    require VIEWS_LIBS_$corner VIEWS_SPEF_$corner
     set ::env(VIEWS_CORNER)    $corner
     set ::env(VIEWS_LIBS)      $::env(VIEWS_LIBS_$corner)
+    set ::env(VIEWS_SPEF)      $::env(VIEWS_SPEF_$corner)
     set ::env(VIEWS_LIB)       $::env(VIEWS_OUT)/minnow_im_$corner.lib
     set ::env(VIEWS_MODEL_SDC) $::env(VIEWS_WORK)/model_func_$corner.sdc
     set ::env(VIEWS_WRAPPER)   $wrapper
@@ -334,13 +338,21 @@ set apart 0
 lappend report "Liberty models of [file tail $::env(VIEWS_OUT)] against the flat block, func mode"
 lappend report ""
 lappend report "Model: write_timing_model, read back and timed in a top of its own."
-lappend report "Flat: routed database with its SPEF, without OCV derates (Flat+OCV: with them)."
+lappend report "Flat: routed database with the SPEF of the corner, without OCV derates (Flat+OCV: with them)."
 lappend report "Port delays and clock uncertainty zero, outputs loaded with the SDC's 15 fF."
 lappend report "Setup and hold in ns against the capturing clock edge at the clock port;"
-lappend report [format "max and min are the clock-to-output delays. Rows over %.3f ns apart (*) fail." $tolerance]
+lappend report "max and min are the clock-to-output delays, and the insertion delays are the models'"
+lappend report [format "clock tree paths against the register clock pins. Rows over %.3f ns apart (*) fail." $tolerance]
 foreach corner $::env(VIEWS_CORNERS) {
+    # Capacitance unit of the corner's SPEF
+    set unit none
+    if {[file readable $::env(VIEWS_SPEF_$corner)]} {
+        set file [open $::env(VIEWS_SPEF_$corner)]
+        regexp -line {^\*C_UNIT (.*)$} [read $file 4000] -> unit
+        close $file
+    }
     lappend report ""
-    lappend report "Corner $corner"
+    lappend report "Corner $corner, [file tail $::env(VIEWS_SPEF_$corner)] (*C_UNIT $unit)"
     lappend report ""
     lappend report [format "%-6s %-15s %-5s %-6s %8s %8s %8s %9s" Side Port Clock Arc Model Flat Diff Flat+OCV]
     lappend report [string repeat - 72]
@@ -370,20 +382,31 @@ foreach corner $::env(VIEWS_CORNERS) {
         }
     }
     lappend report ""
-    lappend report [format "%-12s %-5s %17s %17s %7s" "Insertion" Edge "Model min/max" "Flat min/max" Sinks]
-    lappend report [string repeat - 64]
+    lappend report [format "%-12s %-5s %17s %17s %7s %9s" "Insertion" Edge "Model min/max" "Flat min/max" Sinks "Max diff"]
+    lappend report [string repeat - 72]
     foreach clock {clk pclk} {
         foreach edge {rise fall} {
             if {![dict exists $rows $corner flat $clock insertion_$edge]} {
                 continue
             }
             lassign [dict get $rows $corner flat $clock insertion_$edge] early late sinks
-            set model "none"
-            if {[dict exists $rows $corner model $clock insertion_$edge]} {
-                set model [format "%.3f / %.3f" {*}[dict get $rows $corner model $clock insertion_$edge]]
+            if {![dict exists $rows $corner model $clock insertion_$edge]} {
+                lappend missing "$corner $clock insertion_$edge"
+                lappend report [format "%-12s %-5s %17s %17s %7d" $clock $edge none \
+                    [format "%.3f / %.3f" $early $late] $sinks]
+                continue
             }
-            lappend report [format "%-12s %-5s %17s %17s %7d" $clock $edge $model \
-                [format "%.3f / %.3f" $early $late] $sinks]
+            # The spare flip-flops behind closed clock gates have no arrival,
+            # so only the latest sink is held to the model.
+            lassign [dict get $rows $corner model $clock insertion_$edge] model_early model_late
+            set diff [expr {$model_late - $late}]
+            set mark [expr {abs($diff) > $tolerance ? "*" : ""}]
+            if {$mark ne ""} {
+                incr apart
+            }
+            lappend report [format "%-12s %-5s %17s %17s %7d %+9.3f%s" $clock $edge \
+                [format "%.3f / %.3f" $model_early $model_late] [format "%.3f / %.3f" $early $late] \
+                $sinks $diff $mark]
         }
     }
 

@@ -1,21 +1,33 @@
 # ==============================================================================
-# extract.tcl  Parasitics of the routed block for hand-off
+# extract.tcl  Parasitics of the routed block at each corner, for hand-off
 # ==============================================================================
 
 set views_step extract
 source [file join [file dirname [info script]] load.tcl]
-require VIEWS_ODB VIEWS_RULES VIEWS_SPEF
+require VIEWS_ODB VIEWS_RULES VIEWS_SPEFS
 foreach name {VIEWS_ODB VIEWS_RULES} {
     if {![file readable $::env($name)]} {
         fail "$::env($name) can't be read"
+    }
+}
+if {![llength $::env(VIEWS_SPEFS)] || [llength $::env(VIEWS_SPEFS)] % 2} {
+    fail "VIEWS_SPEFS must pair each SPEF with its capacitance scale: $::env(VIEWS_SPEFS)"
+}
+foreach {spef scale} $::env(VIEWS_SPEFS) {
+    if {![string is double -strict $scale] || $scale <= 0} {
+        fail "capacitance scale $scale of $spef is no positive number"
     }
 }
 
 # ------------------------------------------------------------------------------
 # Rules
 # ------------------------------------------------------------------------------
-# One SPEF is written for every corner, which holds only while the rules carry a
-# single model (DensityRate 1). Rules with one model per corner need a SPEF each.
+# Sign-off scales the capacitance of one nominal extraction for its maximum and
+# minimum RC only with rules of this name, and the scaled copies are right only
+# while the rules carry a single model (DensityRate 1).
+if {[file tail $::env(VIEWS_RULES)] ne "IHP_rcx_patterns.rules"} {
+    fail "$::env(VIEWS_RULES) is not a copy of IHP_rcx_patterns.rules, which sign-off scales by corner"
+}
 set rules [open $::env(VIEWS_RULES)]
 set models ""
 while {[gets $rules line] >= 0} {
@@ -28,7 +40,7 @@ if {$models eq ""} {
     fail "no DensityRate line in $::env(VIEWS_RULES)"
 }
 if {$models != 1} {
-    fail "$::env(VIEWS_RULES) holds $models models, and one SPEF is written for all corners"
+    fail "$::env(VIEWS_RULES) holds $models models, and the corners are scaled from one"
 }
 
 # ------------------------------------------------------------------------------
@@ -62,5 +74,40 @@ define_process_corner -ext_model_index 0 X
 if {[catch {extract_parasitics -ext_model_file $::env(VIEWS_RULES)} message]} {
     fail $message
 }
-file mkdir [file dirname $::env(VIEWS_SPEF)]
-write_spef $::env(VIEWS_SPEF)
+set nominal [lindex $::env(VIEWS_SPEFS) 0].nominal
+file mkdir [file dirname $nominal]
+write_spef $nominal
+if {![file exists $nominal]} {
+    fail "extraction wrote no SPEF"
+}
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+# Every capacitance of a corner is the nominal one times its scale, given in
+# the unit line. Each file is renamed into place once all are written, so a
+# failed run leaves none half written.
+foreach {spef scale} $::env(VIEWS_SPEFS) {
+    set source [open $nominal]
+    set target [open $spef.partial w]
+    set unit ""
+    while {[gets $source line] >= 0 && ![string match {\*D_NET *} $line]} {
+        if {[string match {\*C_UNIT *} $line]} {
+            set unit $line
+            break
+        }
+        puts $target $line
+    }
+    if {$unit ne "*C_UNIT 1 PF"} {
+        fail "$nominal has no unit line *C_UNIT 1 PF ahead of its nets"
+    }
+    puts $target "*C_UNIT $scale PF"
+    fcopy $source $target
+    close $source
+    close $target
+    puts [format "extract: %-36s *C_UNIT %s PF" [file tail $spef] $scale]
+}
+foreach {spef scale} $::env(VIEWS_SPEFS) {
+    file rename -force $spef.partial $spef
+}
+file delete $nominal

@@ -15,8 +15,13 @@ proc require {args} {
     }
 }
 
+# Every session loads the libraries and the SPEF of one corner. With a second
+# corner loaded, the fast views would take slow delays.
 proc load_corner {} {
-    require VIEWS_LIBS VIEWS_ODB VIEWS_SPEF
+    require VIEWS_CORNER VIEWS_LIBS VIEWS_ODB VIEWS_SPEF
+    if {[file tail $::env(VIEWS_SPEF)] ne "minnow_im_$::env(VIEWS_CORNER).spef"} {
+        fail "$::env(VIEWS_SPEF) is not the SPEF of $::env(VIEWS_CORNER)"
+    }
     foreach file [concat $::env(VIEWS_LIBS) $::env(VIEWS_ODB) $::env(VIEWS_SPEF)] {
         if {![file readable $file]} {
             fail "$file can't be read"

@@ -80,7 +80,8 @@ set header [list \
     "# [string repeat = 78]" \
     "# $name  $::env(VIEWS_MODE) mode at $::env(VIEWS_CORNER), for hand-off" \
     "# [string repeat = 78]" \
-    "# Written by flow/views/sdc.tcl from $mode_sdc on the routed block." \
+    "# Written by flow/views/sdc.tcl from $mode_sdc on the routed block" \
+    "# with [file tail $::env(VIEWS_SPEF)]." \
     "# Port delays count from the clock edge at the clock port. They hold the" \
     "# block's clock arrival at this corner, taken at these registers:"]
 dict for {reference sides} $arrivals {
