@@ -122,7 +122,7 @@ says    = "assertion failures"
 [[fault]]
 patch   = "tests/faults/side_gate_closed.patch"
 command = "make bench"
-says    = "u_excise: 'assert' failed"
+says    = "u_excise.side_check: 'assert' failed"
 
 [[fault]]
 name    = "chain_list_length"
