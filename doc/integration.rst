@@ -117,7 +117,7 @@ its TopMetal1 pins. This is the block's share only. The SoC grid's drop to
 those pins adds to it and must be budgeted by the SoC.
 
 On the bench workload (func mode, typical corner, extracted parasitics) the
-metal-only ECO draws 55.98 mW (release 1.3, r27), of which the clock tree
+metal-only ECO draws 55.98 mW (release 1.3.1, r28), of which the clock tree
 12.95 mW and the eight SRAMs 15.57 mW; its static drop is 0.084 % on VDD and
 0.071 % on VSS. The block's power budget is at most 68.1 mW (specification,
 section 15).
@@ -174,7 +174,7 @@ minnow_im.v                  gate-level netlist with scan, without fillers
                              and decaps
 minnow_im_pg.v               the same netlist with VDD and VSS and with the
                              fillers and decaps, for LVS
-minnow_im.spef               extracted parasitics, valid at all three corners
+minnow_im_CORNER.spef        extracted parasitics at each corner
 minnow_im_MODE_CORNER.sdc    constraints of the func and shift modes at each
                              corner
 compare.rpt                  read-back check of the timing models
@@ -196,12 +196,15 @@ database has any shape on TopMetal2, removes any TopMetal2 obstruction from the
 abstract, and checks the outline, a pin for every port, the pin layers and the
 obstructed layers.
 
-The SPEF is extracted by OpenRCX from the routed database, with cut resistances
-of 22 ohm for Cont, 20 ohm for Via1 to Via4, 4 ohm for TopVia1 and 2.2 ohm for
-TopVia2. The kit's rules and the updated rules each hold a single model, so one
-extraction serves all three corners. The build stops on rules with more than
-one model. The plain netlist keeps the antenna diodes, because the SPEF loads
-their pins.
+The parasitics are extracted once by OpenRCX from the routed database, with
+cut resistances of 22 ohm for Cont, 20 ohm for Via1 to Via4, 4 ohm for TopVia1
+and 2.2 ohm for TopVia2. The kit's rules and the updated rules each hold a
+single model. As in sign-off, the slow corner takes that extraction with every
+capacitance scaled by 1.12 (maximum RC) and the fast corner with every
+capacitance scaled by 0.88 (minimum RC), with the resistance nominal, so each
+corner has a SPEF of its own. Every view of a corner is built on that corner's
+SPEF. The build stops on rules with more than one model. The plain netlist
+keeps the antenna diodes, because the SPEF loads their pins.
 
 The mode SDCs count the port budgets from the clock pin of a register near the
 mean clock arrival. For the hand-off, each mode SDC is read by OpenSTA on the
@@ -213,8 +216,7 @@ arrival for -min. The arrival differs by corner, so there is one file for each
 mode and corner, and each file is right only at its own corner. The files
 source nothing and name only ports and clocks. The build reads every file again
 and requires the setup and hold slack at each port to be within 1 ps of those
-under the mode SDC. For r27 (release 1.3) they agreed within 0.1 ps on all
-three sets.
+under the mode SDC. For r28 they agreed within 0.1 ps on all three sets.
 
 The timing models are written by write_timing_model, one corner in each
 session, from the func SDC of that corner without set_driving_cell, because a
@@ -230,11 +232,12 @@ Each model is read back into OpenSTA and instantiated in a top with the ports
 of the netlist. At 15 ports of the three interfaces, the setup and hold of the
 inputs and the clock-to-output delays of the outputs are timed with zero port
 delays, no uncertainty and no derates, and set beside the same figures of the
-flat block with its SPEF at that corner. The build fails if a model cannot be
-read, lacks a port of the netlist or one of these arcs, or differs from the
-flat block by more than 50 ps. For r27 every figure of the models was within
-5 ps of the flat block at all three corners, in all three sets.
-Some of the slow-corner figures of the metal-only ECO's set (r27), the
+flat block with the SPEF of that corner. The latest clock insertion of each
+model is set beside that of the flat block in the same way. The build fails if
+a model cannot be read, lacks a port of the netlist or one of these arcs, or
+differs from the flat block by more than 10 ps. For r28 every figure of the
+models was within 6 ps of the flat block at all three corners, in all three
+sets. Some of the slow-corner figures of the metal-only ECO's set (r28), the
 design that goes to the SoC, are listed in the table, in ns from the clock
 edge at the clock port. The last column gives the flat block with the 5 % OCV
 derates of sign-off, which the models leave out.
@@ -242,22 +245,22 @@ derates of sign-off, which the models leave out.
 ============== ================ ================ ================ ================
 Port           Arc              Model            Flat             Flat with OCV
 ============== ================ ================ ================ ================
-in_valid       setup            1.165            1.165            1.294
-in_data[0]     setup            -1.334           -1.334           -1.205
-in_data[0]     hold             1.544            1.544            1.667
-in_ready       clock to output  3.475 to 3.579   3.476 to 3.579   3.302 to 3.758
-out_ready      setup            1.127            1.127            1.255
-out_ready      hold             1.429            1.429            1.549
-out_data[0]    clock to output  2.840 to 2.867   2.840 to 2.868   2.698 to 3.011
-apb_psel       setup            2.502            2.502            2.681
-apb_pwdata[0]  hold             0.196            0.196            0.241
-apb_prdata[0]  clock to output  1.231 to 1.232   1.231 to 1.232   1.169 to 1.294
+in_valid       setup            1.282            1.282            1.420
+in_data[0]     setup            -1.396           -1.396           -1.263
+in_data[0]     hold             1.610            1.610            1.736
+in_ready       clock to output  3.601 to 3.719   3.602 to 3.720   3.421 to 3.906
+out_ready      setup            1.244            1.244            1.381
+out_ready      hold             1.475            1.475            1.598
+out_data[0]    clock to output  2.933 to 2.965   2.933 to 2.965   2.787 to 3.114
+apb_psel       setup            2.728            2.728            2.919
+apb_pwdata[0]  hold             0.195            0.195            0.241
+apb_prdata[0]  clock to output  1.249 to 1.252   1.249 to 1.252   1.187 to 1.314
 ============== ================ ================ ================ ================
 
 7.3 Clock insertion
 ===================
 
-The insertion delays of the frozen design (r27) are listed in the table, in ns from the clock pin to
+The insertion delays of the frozen design (r28) are listed in the table, in ns from the clock pin to
 the registers and SRAM clock pins at their active edge. The sink ranges leave
 out the OCV derates and the driver at the clock port, and equal the clock tree
 paths of the models. The falling-edge registers of clk count from the falling
@@ -270,16 +273,16 @@ Corner           clk, rising    clk, falling   clk reference    pclk           p
                  (5,653 sinks)  (564 sinks)    early, late,     (156 sinks)    early, late,
                                                mean                            mean
 ================ ============== ============== ================ ============== ================
-slow_1p08V_125C  1.861 to 2.237 1.995 to 2.183 2.073, 2.291,    0.618 to 0.744 0.785, 0.868,
-                                               2.182                           0.827
+slow_1p08V_125C  1.898 to 2.280 2.047 to 2.244 2.118, 2.341,    0.624 to 0.758 0.799, 0.884,
+                                               2.230                           0.842
 typ_1p20V_25C    1.224 to 1.460 1.324 to 1.455 1.357, 1.500,    0.399 to 0.482 0.522, 0.577,
-                                               1.429                           0.550
-fast_1p32V_m40C  0.862 to 1.036 0.948 to 1.038 0.954, 1.055,    0.277 to 0.332 0.344, 0.380,
-                                               1.005                           0.362
+                                               1.428                           0.549
+fast_1p32V_m40C  0.843 to 1.009 0.919 to 1.007 0.931, 1.029,    0.274 to 0.326 0.338, 0.374,
+                                               0.980                           0.356
 ================ ============== ============== ================ ============== ================
 
 The clock report, which judges the 2.7 ns limit, counts the driver at the clock
-port and the derates, and gave 2.483 ns at the slow corner for r27.
+port and the derates, and gave 2.483 ns at the slow corner for r28.
 
 The rising clk sinks include the 152 clk spare flip-flops, which sit behind
 clock gates that are closed in the func mode. The flat column of the
@@ -287,7 +290,7 @@ read-back report (compare.rpt) gives them no arrival and prints 0.000 as the
 flat minimum of rising clk; that figure is not an insertion delay, and the
 table gives the models' range.
 
-The ECO set and the metal-only ECO set of r27 have the insertion delays in
+The ECO set and the metal-only ECO set of r28 have the insertion delays in
 the next table (the metal-only ECO's; the ECO's differ by at most 2 ps),
 with the updated kit. The SoC balances against the set that it uses.
 
@@ -296,15 +299,15 @@ Corner           clk, rising    clk, falling   clk reference    pclk           p
                  (5,653 sinks)  (564 sinks)    early, late,     (156 sinks)    early, late,
                                                mean                            mean
 ================ ============== ============== ================ ============== ================
-slow_1p08V_125C  1.874 to 2.263 2.012 to 2.204 2.095, 2.316,    0.622 to 0.747 0.792, 0.875,
-                                               2.206                           0.834
+slow_1p08V_125C  1.913 to 2.302 2.067 to 2.267 2.143, 2.368,    0.629 to 0.762 0.807, 0.892,
+                                               2.256                           0.850
 typ_1p20V_25C    1.236 to 1.468 1.335 to 1.479 1.371, 1.515,    0.402 to 0.485 0.507, 0.561,
                                                1.443                           0.534
-fast_1p32V_m40C  0.872 to 1.038 0.955 to 1.063 0.962, 1.063,    0.279 to 0.335 0.347, 0.384,
-                                               1.013                           0.366
+fast_1p32V_m40C  0.853 to 1.018 0.925 to 1.029 0.938, 1.037,    0.276 to 0.329 0.341, 0.377,
+                                               0.987                           0.359
 ================ ============== ============== ================ ============== ================
 
-Its models were within 5 ps of the flat block at every corner, and its SDC
+Its models were within 6 ps of the flat block at every corner, and its SDC
 files matched the mode SDCs within 0.1 ps. The clock report gave 2.507 ns of
 insertion and 0.408 ns of skew at the slow corner (2.506 ns and 0.408 ns on
 the kit-update ECO).
@@ -380,7 +383,7 @@ The rules ask for no keep-out over the clock nets. The block was extracted
 without fill, however, so none of its timing figures carries fill capacitance.
 That capacitance was not measured, and no margin of the block is set aside for
 it. Fill beside the clock nets moves the skew between clock branches, on which
-the hold slack of +0.045 ns at the fast corner (metal-only ECO, r27)
+the hold slack of +0.045 ns at the fast corner (metal-only ECO, r28)
 depends, so the SoC must
 extract the block with its fill and time it again.
 
