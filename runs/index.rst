@@ -56,6 +56,9 @@ r26 98c4b94  metal ECO    +0.300     0.00      +0.045    -       0     776,284  
 r27 973b777  sign-off     +0.605     0.00      +0.057    0       0     765,321    r27_release.rst
 r27 973b777  ECO sign-off +0.301     0.00      +0.045    0       0     776,284    r27_release.rst
 r27 973b777  metal ECO    +0.300     0.00      +0.045    -       0     776,284    r27_release.rst
+r28 7a39203  sign-off     +0.605     0.00      +0.057    0       0     765,321    r28_release.rst
+r28 7a39203  ECO sign-off +0.301     0.00      +0.045    0       0     776,284    r28_release.rst
+r28 7a39203  metal ECO    +0.300     0.00      +0.045    -       0     776,284    r28_release.rst
 === ======== ============ ========== ========= ========= ======= ===== ========== ===========================================
 
 For r01 the slack is the flow SDC's, before the scan-enable paths were taken
@@ -87,3 +90,7 @@ r26 is the whole chain of release 1.3 from a fresh worktree of 98c4b94 with
 an empty build folder and --record, so its record check was not judged.
 r27 repeated it from a clean clone of 973b777 without --record and is the
 release run of release 1.3.
+r28 is the release run of release 1.3.1 from a clean clone of 7a39203
+without --record, with the frozen design's sign-off run again from a96b3ac
+on the same databases after its faults check had missed the message of a
+new fault; its DEF files are those of release 1.3.

@@ -17,18 +17,42 @@ release 1.2 function, a CONTROL register whose EXCISE bit turns the rescaling
 off while rows are still judged and counted (interface specification,
 section 11). minnow_im_metal is the design that goes to the SoC.
 
-**Release 1.3 is run r27, from commit 973b777.** One `make signoff
-FLOW_THREADS=8` from a clean clone of 973b777 into an empty build folder
-built the frozen design, the kit-update ECO and the metal-only ECO and gave
-SIGNOFF PASS for all three with their power goals, the record check included
-(minnow_im 31 checks passed, minnow_im_eco 32, minnow_im_metal 31), with every
-own check passing on each database, in 2 h 42 min (01:57 to 04:39 UTC). The run before it, r26
-from 98c4b94, ran the same chain in a fresh worktree with
-`SIGNOFF_ARGS=--record`, under which the record check writes the figures and
-is not judged; r27 judged them against the figures that r26 wrote, and
-every figure of the two runs is the same. `make views`, `make views-eco` and
-`make views-metal` were built from r27. CI passed on a clean clone of
-973b777 (12 min, .ci/run with env -i and an empty HOME). Nothing stands in `signoff/pending`.
+**Release 1.3.1 is run r28, from commit 7a39203.** One `make signoff
+FLOW_THREADS=8` from a clean clone of 7a39203 into an empty build folder
+built the frozen design, the kit-update ECO and the metal-only ECO (15:02 to
+18:41 UTC) and gave SIGNOFF PASS for minnow_im_eco (31 checks passed) and
+minnow_im_metal (30) with their power goals and the record check judged. The
+frozen design's sign-off failed only its faults check, on a new fault entry
+whose expected message left out the check's block name, although the check
+fired; after a96b3ac corrected the message, the frozen design's whole
+sign-off was run again on the same databases and gave SIGNOFF PASS (31 checks passed, the lock
+compared; the chain's clone stood where the lock is not at hand). Every
+own check passed on each database. Release 1.3.1 changes the RTL's
+assertions, the bench, the four-state simulation, the hand-off views and the
+documents, and leaves the netlists and layouts of release 1.3 (run r27,
+commit 973b777) as they were: r28's DEF files are byte for byte those of a
+build of release 1.3's scripts on the same machine, and every sign-off
+figure equals r27's. `make views`, `make views-eco` and `make views-metal`
+were built from r28's databases. CI passed on a clean clone of e5919d1 (.ci/run
+with env -i and an empty HOME, 20 min). Nothing stands in `signoff/pending`.
+
+Changes in release 1.3.1 (run record r28):
+
+- Every RTL assertion holds only while scan_mode is 0, since the shift mode
+  opens every clock gate (specification, section 7). The bench's apb_reset
+  run starts with 4,000 shift cycles and 15 capture cycles from power-on
+  (`+shift=2000`), which failed on release 1.3's RTL.
+- The side-stage check of the excision pipeline compares, at each advance,
+  the side registers of every stage that took a raised cell with the values
+  that the cell brought (section 15.3), in place of assertions that could not
+  fail. The four-state simulation fails on any assertion message.
+- The views are built on each corner's parasitics as sign-off takes them
+  (capacitance x1.12 at the slow corner and x0.88 at the fast one), with a
+  SPEF for each corner, and the read-back check holds the models to 10 ps of
+  the flat block on that SPEF (integration notes, section 7).
+- The interface specification gives the crossing latencies, the cells taken
+  with out_ready low, a commit during rst_n and a stopped pclk, and the
+  specification the rounding and the holding registers under presetn.
 
 Release 1.3 keeps the function, constraints and targets of release 1.2 and
 draws at most 90% of its power (specification, section 15; goals on power_mw
@@ -95,10 +119,10 @@ designs at 74.44, 75.72 and 75.74 mW). Its changes since release 1.1:
 ## Targets and results
 
 Each figure names the run that gave it (records in `runs/`). Every column is
-the sign-off command's and the own checks' on the release run r27; each
-figure is the same as in r26.
+the sign-off command's and the own checks' on the release run r28; each
+figure is the same as in r26 and r27.
 
-| Target | Required | Frozen design (r27) | Kit-update ECO (r27) | Metal-only ECO (r27) |
+| Target | Required | Frozen design (r28) | Kit-update ECO (r28) | Metal-only ECO (r28) |
 |---|---|---|---|---|
 | Function | | release 1.1 | release 1.1 | release 1.2 |
 | Power, bench workload | at most 67.0 / 68.1 / 68.1 mW | 54.26 mW | 55.25 mW | 55.98 mW |
@@ -132,15 +156,15 @@ what it does not measure, and `make signoff` runs them after it on each of
 the three databases. Each was seen to fail on a planted fault (`[[fault]]`
 entries in the sign-off configurations).
 
-| Check | Script | Frozen (r21) | ECO (r21) | Metal-only (r21) |
+| Check | Script | Frozen (r28) | ECO (r28) | Metal-only (r28) |
 |---|---|---|---|---|
 | Scan shift through every chain of the routed netlist, spares included | `scripts/scan_shift_sim.sh` | pass | pass | pass |
-| Four-state reset simulation in Icarus, no unknown control output | `scripts/xprop_sim.sh` | pass (RTL and netlist) | pass (netlist) | pass (release 1.2 RTL and netlist) |
+| Four-state reset simulation in Icarus, no unknown control output and no failed assertion | `scripts/xprop_sim.sh` | pass (RTL and netlist) | pass (netlist) | pass (release 1.2 RTL and netlist) |
 | clk insertion and skew at each corner | `scripts/clock_report.tcl` | pass | pass | pass |
 | Utilization, aspect, keep-outs, pin sides, macro orientation, chains, layers | `scripts/check_floorplan.tcl` | pass | pass | pass |
 | Every pin of every routed net reached by its metal | `scripts/check_net_pins.tcl` | pass | pass | pass |
 | Fanout of every cell-driven net, antenna diodes left out | `scripts/check_fanout.tcl` | pass (largest 8) | pass | pass |
-| Spare kinds, share and reach; used spares on the metal-only ECO | `scripts/check_spares.tcl` | pass | pass | pass (report: 37 used) |
+| Spare kinds, share and reach; used spares on the metal-only ECO | `scripts/check_spares.tcl` | pass | pass | pass (report: 38 used) |
 | Kit update views: banned list by rule, Metal1 to Metal5 capacitance x 1.08 | `eco/kit_update.tcl --check` | | pass | |
 | No banned cell | `scripts/check_banned.tcl` | | pass | pass |
 | Every SRAM at its frozen place and orientation | `scripts/check_sram_frozen.tcl` | | pass | pass |
@@ -152,12 +176,12 @@ no clock-path slew check of the project's own is needed.
 ## Known weaknesses
 
 - Hold at the fast corner is +0.057 ns on the frozen design and +0.045 ns
-  on the ECOs (r27), from in_data into u_in_buffer's entries, against a
+  on the ECOs (r27 and r28), from in_data into u_in_buffer's entries, against a
   repair margin of 0.1 ns on global-route estimates. The closing stage
   repairs hold again on extracted parasitics (it found nothing to repair in
   r26 and r27).
 - The worst capacitance of the kit-update ECO at the slow corner is 593 fF
-  against 600 fF (place10378, r27).
+  against 600 fF (place10378, r27 and r28).
 - Three control mutants survive in every draw, in both the release 1.1 and
   the release 1.2 RTL: `stats_valid` stuck at 1 in the cube control,
   `segment_delayed` without its reset in the row statistics, and the count
@@ -187,13 +211,17 @@ no clock-path slew check of the project's own is needed.
   The latest branches reach into the channels between the banks.
 - Release 1.3: the mutant draw of seed 3 leaves
   `stage1_target_margin[2]` stuck at 0 alive; no bench run uses a
-  TARGET_MARGIN with bit 2 set near the flag limit, and the bench is locked
-  for this release.
-- The four-state simulation of the RTL prints Icarus's failures of the
-  excision side-enable assertions every cycle (r26: 1,276 messages), because
-  the unreset raise tags stay unknown when no cell is sent and an assertion
-  on an unknown expression fails in Icarus. The script judges the outputs
-  only and does not read assertion messages, so it passes.
+  TARGET_MARGIN with bit 2 set near the flag limit. Release 1.3.1 added no
+  such run.
+- The side-stage check of the excision pipeline compares the side registers
+  of im_excise. The two stages inside the log-magnitude units share its
+  enables but are not compared, so a missed load there shows only where the
+  bench's output differs from the model.
+- The pclk holding registers reload the reset values at every pclk edge while
+  presetn is low, so a presetn asserted while clk captures a set can give clk
+  a mix of the old set and the reset values until the reset values arrive
+  (specification, section 6.3). Holding the reload during presetn would
+  change the netlist and has not been done.
 - The clock report takes the spare clock gates as open, so the spares'
   latency counts although they take no clock in function mode.
 - The closing stage of the frozen design routes every signal net again, as
@@ -221,7 +249,7 @@ project's sign-off.
 | `make release-1.2`, `make release-1.2-synth` | The patched copy of the sources in `build/release_1_2`, and its synthesis, the reference of the metal-only ECO's equivalence |
 | `make metal`, `make metal-report` | The metal-only ECO in `build/metal` from the kit-update database, and its extraction and timing report |
 | `make kit-update`, `make eco` | The updated kit views in `build/kit_update`, and the ECO in `build/eco` from the routed frozen database |
-| `make views`, `make views-eco`, `make views-metal` | Hand-off views of the three designs in `build/views/frozen`, `build/views/eco` and `build/views/metal`: GDS, LEF, Liberty per corner, netlists, SPEF, an SDC per mode and corner, and the model read-back report |
+| `make views`, `make views-eco`, `make views-metal` | Hand-off views of the three designs in `build/views/frozen`, `build/views/eco` and `build/views/metal`: GDS, LEF, Liberty and SPEF per corner, netlists, an SDC per mode and corner, and the model read-back report |
 
 `build/` is a scratch folder and may be a link to a cache folder.
 
