@@ -275,8 +275,9 @@ transfer is under way              several segments close meanwhile (only while 
                                    sent, and the segment number in COUNTS shows the gap.
 presetn during a count transfer    After release COUNTS reads 0 or the word in transfer, and
                                    from the next segment on the counts of each segment.
-presetn during a configuration     clk may apply the set in transfer, the reset values or a
-transfer                           mix of the two. The reset values follow and take effect
+presetn during a configuration     clk applies the set in transfer, whole, or does not
+transfer                           receive it; it never applies a mix of that set and the
+                                   reset values. The reset values follow and take effect
                                    as for presetn alone.
 rst_n during a configuration       After release clk receives the set that was in transfer,
 transfer                           followed by any remembered commit.

@@ -468,17 +468,25 @@ and ack. The rules are the same in both directions.
 - The sender lowers req when its synchronised ack = 1. The receiver lowers ack
   when its synchronised req = 0.
 
-The holding registers (36 bits in pclk, 32 bits in clk) have no reset. The clk
-holding registers are loaded only when a transfer starts, so rst_n cannot
-change them while pclk may sample them. The pclk holding registers are loaded
-when a transfer starts and also at every pclk edge while presetn is low,
-because the automatic commit then waits with the handshake idle. A presetn
-asserted while clk captures a set can therefore give clk a mix of the old set
-and the reset values until the reset values arrive. After rst_n, clk keeps
-need_config = 1 until it captures a set. Synchronised to pclk, need_config
-starts a transfer of the holding registers as they are, without reloading them
-from staging. A written or automatic commit that is waiting at that moment
-reloads them first.
+The holding registers (36 bits in pclk, 32 bits in clk) have no reset. Each
+side loads its holding registers only at the edge at which it raises req, so
+the held data stays stable from that edge until the receiver has captured it.
+The clk holding registers load only when counts_start is 1, and rst_n holds
+counts_start at 0, so rst_n cannot change them while pclk may sample them.
+The pclk holding registers load only when a transfer that reloads them
+starts, and never while presetn is low. A presetn that cuts req while clk is
+capturing therefore leaves the set in transfer in place, and clk captures it
+whole or not at all. presetn lasts until clk has returned to idle (6.2), so
+the automatic commit that follows loads the reset values with both sides
+idle and sends them as one set. In simulation, im_cdc_handshake asserts at
+each capture of clk that the pclk holding registers hold the values that
+they had when clk first saw req.
+
+After rst_n, clk keeps need_config = 1 until it captures a set. Synchronised
+to pclk, need_config starts a transfer of the holding registers as they are,
+without reloading them from staging. A written or automatic commit that is
+waiting at that moment reloads them first.
+
 The held data paths are constrained to one clk period (10 ns), which is shorter
 than the two cycles of the receiving clock between the req edge and the
 capture.

@@ -73,7 +73,7 @@
      end
 --- a/rtl/im_cdc_handshake.sv
 +++ b/rtl/im_cdc_handshake.sv
-@@ -12,6 +12,7 @@
+@@ -13,6 +13,7 @@
    input  logic [9:0]  staged_raise_margin,
    input  logic [9:0]  staged_target_margin,
    input  logic [9:0]  staged_ref_floor,
@@ -81,7 +81,7 @@
    output logic        commit_pending,
    output logic [31:0] counts_value,
  
-@@ -23,6 +24,7 @@
+@@ -24,6 +25,7 @@
    output logic [9:0]  config_raise_margin,
    output logic [9:0]  config_target_margin,
    output logic [9:0]  config_ref_floor,
@@ -89,21 +89,21 @@
    input  logic        counts_send,
    input  logic [31:0] counts_word
  );
-@@ -46,6 +48,7 @@
-   logic        config_start;
+@@ -48,6 +50,7 @@
+   logic        config_load;
    logic [35:0] config_holding;
    logic        config_holding_clk;
 +  logic        config_holding_excise;
  
    im_sync u_config_ack_sync (
      .clk      (pclk),
-@@ -96,6 +99,13 @@
+@@ -103,6 +106,13 @@
      config_holding <= {staged_k, staged_raise_margin, staged_target_margin, staged_ref_floor};
    end
  
 +  // EXCISE loads with the holding registers, by enable on the free pclk
 +  always_ff @(posedge pclk) begin
-+    if (config_start & config_reload) begin
++    if (config_load) begin
 +      config_holding_excise <= staged_excise;
 +    end
 +  end
@@ -111,7 +111,26 @@
    // ==========================================================================
    // Settings, clk side
    // ==========================================================================
-@@ -141,6 +151,14 @@
+@@ -128,15 +138,15 @@
+ `ifndef SYNTHESIS
+     begin : holding_check
+       static logic        seen = 1'b0;
+-      static logic [35:0] sent = '0;
++      static logic [36:0] sent = '0;
+ 
+       if (rst_n && config_capture)
+-        assert (scan_mode || config_holding == sent);
++        assert (scan_mode || {config_holding_excise, config_holding} == sent);
+       if (!config_request)
+         seen = 1'b0;
+       else if (!seen) begin
+         seen = 1'b1;
+-        sent = config_holding;
++        sent = {config_holding_excise, config_holding};
+       end
+     end
+ `endif
+@@ -170,6 +180,14 @@
      end
    end
  
@@ -292,7 +311,7 @@
      .commit_request       (commit_request),
      .commit_pending       (commit_pending),
      .counts_value         (counts_value)
-@@ -353,6 +360,7 @@
+@@ -354,6 +361,7 @@
      .staged_raise_margin  (staged_raise_margin),
      .staged_target_margin (staged_target_margin),
      .staged_ref_floor     (staged_ref_floor),
@@ -300,7 +319,7 @@
      .commit_pending       (commit_pending),
      .counts_value         (counts_value),
      .clk                  (clk),
-@@ -362,6 +370,7 @@
+@@ -363,6 +371,7 @@
      .config_raise_margin  (config_raise_margin),
      .config_target_margin (config_target_margin),
      .config_ref_floor     (config_ref_floor),

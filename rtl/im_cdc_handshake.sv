@@ -7,6 +7,7 @@ module im_cdc_handshake (
   input  logic        pclk,
   input  logic        presetn,
   input  logic        scan_en,
+  input  logic        scan_mode,
   input  logic        commit_request,
   input  logic [5:0]  staged_k,
   input  logic [9:0]  staged_raise_margin,
@@ -44,6 +45,7 @@ module im_cdc_handshake (
   logic        config_idle;
   logic        config_reload;
   logic        config_start;
+  logic        config_load;
   logic [35:0] config_holding;
   logic        config_holding_clk;
 
@@ -83,11 +85,16 @@ module im_cdc_handshake (
 
   assign commit_pending = user_pending | (config_request & user_transfer);
 
-  // The holding registers have no reset. While presetn is low the automatic
-  // commit waits with the handshake idle, so they reload at every pclk edge.
+  // The holding registers have no reset and load only at the start of a
+  // transfer that reloads them, with presetn released. While presetn is low
+  // they keep the set in transfer, which clk captures whole or not at all;
+  // presetn lasts until clk is idle again (specification 6.2), so the
+  // automatic commit that follows loads them with both sides idle.
+  assign config_load = presetn & config_start & config_reload;
+
   im_clock_gate u_config_holding_gate (
     .clk       (pclk),
-    .enable    (config_start & config_reload),
+    .enable    (config_load),
     .scan_en   (scan_en),
     .gated_clk (config_holding_clk)
   );
@@ -112,6 +119,28 @@ module im_cdc_handshake (
   );
 
   assign config_capture = config_request_sync & ~config_ack;
+
+  // The held set is stable from the pclk edge at which config_request rises
+  // until clk captures it. The check copies the holding registers at the
+  // first clk edge that sees the request, which comes before the next pclk
+  // edge because pclk is slower than clk, and compares them at the capture.
+  always_ff @(posedge clk) begin
+`ifndef SYNTHESIS
+    begin : holding_check
+      static logic        seen = 1'b0;
+      static logic [35:0] sent = '0;
+
+      if (rst_n && config_capture)
+        assert (scan_mode || config_holding == sent);
+      if (!config_request)
+        seen = 1'b0;
+      else if (!seen) begin
+        seen = 1'b1;
+        sent = config_holding;
+      end
+    end
+`endif
+  end
 
   // ack follows the synchronised request one cycle later
   always_ff @(posedge clk or negedge rst_n) begin

@@ -348,6 +348,7 @@ module minnow_im #(
     .pclk                 (pclk),
     .presetn              (pclk_reset_n),
     .scan_en              (scan_en),
+    .scan_mode            (scan_mode),
     .commit_request       (commit_request),
     .staged_k             (staged_k),
     .staged_raise_margin  (staged_raise_margin),

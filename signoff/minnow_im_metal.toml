@@ -130,4 +130,4 @@ reason = "request, acknowledge and re-request bits of the two four-phase handsha
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cdc_handshake.config_holding", "u_cdc_handshake.config_holding_excise", "u_cdc_handshake.counts_holding"]
-reason = "holding registers loaded at the start of a transfer (the pclk ones also while presetn is low) and read only after the request has passed its synchroniser"
+reason = "holding registers loaded only at the edge at which the request rises (the pclk ones never while presetn is low) and read only after the request has passed its synchroniser"

@@ -217,11 +217,6 @@ no clock-path slew check of the project's own is needed.
   of im_excise. The two stages inside the log-magnitude units share its
   enables but are not compared, so a missed load there shows only where the
   bench's output differs from the model.
-- The pclk holding registers reload the reset values at every pclk edge while
-  presetn is low, so a presetn asserted while clk captures a set can give clk
-  a mix of the old set and the reset values until the reset values arrive
-  (specification, section 6.3). Holding the reload during presetn would
-  change the netlist and has not been done.
 - The clock report takes the spare clock gates as open, so the spares'
   latency counts although they take no clock in function mode.
 - The closing stage of the frozen design routes every signal net again, as
