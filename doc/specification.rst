@@ -1098,7 +1098,10 @@ clock gate, enabled by advance and the raise tag of the cell that enters the
 stage, so a side stage holds while unraised cells pass and the last cell of a
 raised row still gets through every side stage behind them. At each advance
 the RTL asserts that every side stage which took a raised cell at the advance
-before holds the values that the cell brought from the stage ahead of it.
+before holds the values that the cell brought from the stage ahead of it: the
+floor, TARGET_MARGIN and REF_FLOOR at stage 1, the flag limit and REF_FLOOR at
+stage 2, the target and log-magnitudes at stage 3 and the gains at stage 4.
+The registers inside the log-magnitude units are not compared.
 
 Each rescale unit takes its channel's flag at stage 4 as a scale tag. An
 unflagged sample enters the carry-save tree as zero, the partial-product
