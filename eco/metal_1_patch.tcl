@@ -269,7 +269,7 @@ set close       [pin_net u_excise/close_gate/u_cell GATE]
 # Function checks of the anchors, so that a changed synthesis stops here
 foreach {net name} [list $write_n u_apb_regs/_058_ $upper_n u_apb_regs/_062_ $lower_zero u_apb_regs/_059_ \
         $lower_any u_apb_regs/_049_ \
-        $hold_enable u_cdc_handshake/_02_ $capture u_cdc_handshake/config_capture \
+        $hold_enable u_cdc_handshake/config_load $capture u_cdc_handshake/config_capture \
         $push u_row_stats/cell_first_of_segment $close u_excise/close_enable] {
     if {[$net getName] ne $name} {
         fail "anchor net [$net getName] where $name was expected"
