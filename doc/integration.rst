@@ -117,9 +117,9 @@ its TopMetal1 pins. This is the block's share only. The SoC grid's drop to
 those pins adds to it and must be budgeted by the SoC.
 
 On the bench workload (func mode, typical corner, extracted parasitics) the
-metal-only ECO draws 55.98 mW (release 1.3.1, r28), of which the clock tree
-12.95 mW and the eight SRAMs 15.57 mW; its static drop is 0.084 % on VDD and
-0.071 % on VSS. The block's power budget is at most 68.1 mW (specification,
+metal-only ECO draws 55.71 mW (release 1.3.2, r29), of which the clock tree
+12.80 mW and the eight SRAMs 15.56 mW; its static drop is 0.086 % on VDD and
+0.074 % on VSS. The block's power budget is at most 68.1 mW (specification,
 section 15).
 
 -----------
@@ -216,7 +216,7 @@ arrival for -min. The arrival differs by corner, so there is one file for each
 mode and corner, and each file is right only at its own corner. The files
 source nothing and name only ports and clocks. The build reads every file again
 and requires the setup and hold slack at each port to be within 1 ps of those
-under the mode SDC. For r28 they agreed within 0.1 ps on all three sets.
+under the mode SDC. For r29 they agreed within 0.1 ps on all three sets.
 
 The timing models are written by write_timing_model, one corner in each
 session, from the func SDC of that corner without set_driving_cell, because a
@@ -235,9 +235,9 @@ delays, no uncertainty and no derates, and set beside the same figures of the
 flat block with the SPEF of that corner. The latest clock insertion of each
 model is set beside that of the flat block in the same way. The build fails if
 a model cannot be read, lacks a port of the netlist or one of these arcs, or
-differs from the flat block by more than 10 ps. For r28 every figure of the
+differs from the flat block by more than 10 ps. For r29 every figure of the
 models was within 6 ps of the flat block at all three corners, in all three
-sets. Some of the slow-corner figures of the metal-only ECO's set (r28), the
+sets. Some of the slow-corner figures of the metal-only ECO's set (r29), the
 design that goes to the SoC, are listed in the table, in ns from the clock
 edge at the clock port. The last column gives the flat block with the 5 % OCV
 derates of sign-off, which the models leave out.
@@ -245,22 +245,22 @@ derates of sign-off, which the models leave out.
 ============== ================ ================ ================ ================
 Port           Arc              Model            Flat             Flat with OCV
 ============== ================ ================ ================ ================
-in_valid       setup            1.282            1.282            1.420
-in_data[0]     setup            -1.396           -1.396           -1.263
-in_data[0]     hold             1.610            1.610            1.736
-in_ready       clock to output  3.601 to 3.719   3.602 to 3.720   3.421 to 3.906
-out_ready      setup            1.244            1.244            1.381
-out_ready      hold             1.475            1.475            1.598
-out_data[0]    clock to output  2.933 to 2.965   2.933 to 2.965   2.787 to 3.114
-apb_psel       setup            2.728            2.728            2.919
-apb_pwdata[0]  hold             0.195            0.195            0.241
-apb_prdata[0]  clock to output  1.249 to 1.252   1.249 to 1.252   1.187 to 1.314
+in_valid       setup            1.524            1.524            1.667
+in_data[0]     setup            -1.477           -1.477           -1.352
+in_data[0]     hold             1.628            1.628            1.755
+in_ready       clock to output  3.443 to 3.514   3.443 to 3.514   3.271 to 3.690
+out_ready      setup            1.185            1.185            1.311
+out_ready      hold             1.456            1.456            1.584
+out_data[0]    clock to output  2.905 to 2.920   2.906 to 2.922   2.761 to 3.068
+apb_psel       setup            2.604            2.604            2.790
+apb_pwdata[0]  hold             0.150            0.150            0.195
+apb_prdata[0]  clock to output  1.234 to 1.237   1.234 to 1.237   1.172 to 1.299
 ============== ================ ================ ================ ================
 
 7.3 Clock insertion
 ===================
 
-The insertion delays of the frozen design (r28) are listed in the table, in ns from the clock pin to
+The insertion delays of the frozen design (r29) are listed in the table, in ns from the clock pin to
 the registers and SRAM clock pins at their active edge. The sink ranges leave
 out the OCV derates and the driver at the clock port, and equal the clock tree
 paths of the models. The falling-edge registers of clk count from the falling
@@ -273,16 +273,16 @@ Corner           clk, rising    clk, falling   clk reference    pclk           p
                  (5,653 sinks)  (564 sinks)    early, late,     (156 sinks)    early, late,
                                                mean                            mean
 ================ ============== ============== ================ ============== ================
-slow_1p08V_125C  1.898 to 2.280 2.047 to 2.244 2.118, 2.341,    0.624 to 0.758 0.799, 0.884,
-                                               2.230                           0.842
-typ_1p20V_25C    1.224 to 1.460 1.324 to 1.455 1.357, 1.500,    0.399 to 0.482 0.522, 0.577,
-                                               1.428                           0.549
-fast_1p32V_m40C  0.843 to 1.009 0.919 to 1.007 0.931, 1.029,    0.274 to 0.326 0.338, 0.374,
-                                               0.980                           0.356
+slow_1p08V_125C  1.901 to 2.381 2.075 to 2.346 2.163, 2.390,    0.645 to 0.729 0.807, 0.891,
+                                               2.276                           0.849
+typ_1p20V_25C    1.226 to 1.546 1.349 to 1.529 1.388, 1.534,    0.411 to 0.465 0.506, 0.560,
+                                               1.461                           0.533
+fast_1p32V_m40C  0.847 to 1.077 0.943 to 1.075 0.957, 1.057,    0.281 to 0.316 0.335, 0.370,
+                                               1.007                           0.353
 ================ ============== ============== ================ ============== ================
 
 The clock report, which judges the 2.7 ns limit, counts the driver at the clock
-port and the derates, and gave 2.483 ns at the slow corner for r28.
+port and the derates, and gave 2.589 ns at the slow corner for r29.
 
 The rising clk sinks include the 152 clk spare flip-flops, which sit behind
 clock gates that are closed in the func mode. The flat column of the
@@ -290,8 +290,8 @@ read-back report (compare.rpt) gives them no arrival and prints 0.000 as the
 flat minimum of rising clk; that figure is not an insertion delay, and the
 table gives the models' range.
 
-The ECO set and the metal-only ECO set of r28 have the insertion delays in
-the next table (the metal-only ECO's; the ECO's differ by at most 2 ps),
+The ECO set and the metal-only ECO set of r29 have the insertion delays in
+the next table (the metal-only ECO's; the ECO's differ by at most 1 ps),
 with the updated kit. The SoC balances against the set that it uses.
 
 ================ ============== ============== ================ ============== ================
@@ -299,18 +299,18 @@ Corner           clk, rising    clk, falling   clk reference    pclk           p
                  (5,653 sinks)  (564 sinks)    early, late,     (156 sinks)    early, late,
                                                mean                            mean
 ================ ============== ============== ================ ============== ================
-slow_1p08V_125C  1.913 to 2.302 2.067 to 2.267 2.143, 2.368,    0.629 to 0.762 0.807, 0.892,
-                                               2.256                           0.850
-typ_1p20V_25C    1.236 to 1.468 1.335 to 1.479 1.371, 1.515,    0.402 to 0.485 0.507, 0.561,
-                                               1.443                           0.534
-fast_1p32V_m40C  0.853 to 1.018 0.925 to 1.029 0.938, 1.037,    0.276 to 0.329 0.341, 0.377,
-                                               0.987                           0.359
+slow_1p08V_125C  1.915 to 2.395 2.137 to 2.443 2.187, 2.417,    0.651 to 0.738 0.817, 0.903,
+                                               2.302                           0.860
+typ_1p20V_25C    1.235 to 1.550 1.382 to 1.594 1.399, 1.547,    0.415 to 0.470 0.513, 0.567,
+                                               1.473                           0.540
+fast_1p32V_m40C  0.854 to 1.076 0.961 to 1.113 0.961, 1.062,    0.283 to 0.319 0.338, 0.374,
+                                               1.011                           0.356
 ================ ============== ============== ================ ============== ================
 
 Its models were within 6 ps of the flat block at every corner, and its SDC
-files matched the mode SDCs within 0.1 ps. The clock report gave 2.507 ns of
-insertion and 0.408 ns of skew at the slow corner (2.506 ns and 0.408 ns on
-the kit-update ECO).
+files matched the mode SDCs within 0.1 ps. The clock report gave 2.638 ns of
+insertion and 0.537 ns of skew at the slow corner (the same on the kit-update
+ECO).
 
 7.4 Use in the SoC
 ==================
@@ -334,8 +334,9 @@ Port budgets   as in section 4, which the SDC of each corner holds as plain
 Power          VDD and VSS are joined from TopMetal2 onto the TopMetal1 straps
                (4 um wide, 90 um apart for each net, the two nets alternating).
                TopMetal2 is free over the whole block
-Decoupling     the block holds 6.83 nF of decap cells in its rows (6.78 nF
-               after the ECO), derived in section 11.1 of the specification.
+Decoupling     the block holds 6.74 nF of decap cells in its rows (6.70 nF
+               after the ECO; r29, counted as in section 11.1 of the
+               specification).
                Any decoupling that the SoC needs beyond it is its own
 ============== ================================================================
 
@@ -383,7 +384,7 @@ The rules ask for no keep-out over the clock nets. The block was extracted
 without fill, however, so none of its timing figures carries fill capacitance.
 That capacitance was not measured, and no margin of the block is set aside for
 it. Fill beside the clock nets moves the skew between clock branches, on which
-the hold slack of +0.045 ns at the fast corner (metal-only ECO, r28)
+the hold slack of +0.062 ns at the fast corner (metal-only ECO, r29)
 depends, so the SoC must
 extract the block with its fill and time it again.
 

@@ -59,6 +59,9 @@ r27 973b777  metal ECO    +0.300     0.00      +0.045    -       0     776,284  
 r28 7a39203  sign-off     +0.605     0.00      +0.057    0       0     765,321    r28_release.rst
 r28 7a39203  ECO sign-off +0.301     0.00      +0.045    0       0     776,284    r28_release.rst
 r28 7a39203  metal ECO    +0.300     0.00      +0.045    -       0     776,284    r28_release.rst
+r29 f45f4fd  sign-off     +0.384     0.00      +0.038    0       0     765,802    r29_release.rst
+r29 f45f4fd  ECO sign-off +0.168     0.00      +0.062    0       0     777,405    r29_release.rst
+r29 6fb18ef  metal ECO    +0.168     0.00      +0.062    -       0     777,405    r29_release.rst
 === ======== ============ ========== ========= ========= ======= ===== ========== ===========================================
 
 For r01 the slack is the flow SDC's, before the scan-enable paths were taken
@@ -94,3 +97,7 @@ r28 is the release run of release 1.3.1 from a clean clone of 7a39203
 without --record, with the frozen design's sign-off run again from a96b3ac
 on the same databases after its faults check had missed the message of a
 new fault; its DEF files are those of release 1.3.
+r29 is the release run of release 1.3.2 from a clean clone of f45f4fd beside
+the locked limits, with --record, since the RTL change moves every figure;
+the metal-only ECO and its sign-off ran in the same clone from 6fb18ef after
+the patch had stopped at an anchor whose net the RTL now names.

@@ -8,7 +8,7 @@ a 32-entry insertion sorter, and rescales the samples of rows raised by
 interference before passing the cells to detection in Doppler-row order. It
 is hardened flat on IHP SG13G2 at 100 MHz.
 
-![Routed layout of minnow_im_metal (release 1.3, r27; the picture drawn from r26's database is the same to the byte): SRAMs outlined in grey at west and east, standard cells shaded by unit and density, decap cells hatched, spare clusters as squares (white for pclk flip-flops), pin groups on the edges](doc/layout.png)
+![Routed layout of minnow_im_metal (release 1.3.2, r29): SRAMs outlined in grey at west and east, standard cells shaded by unit and density, decap cells hatched, spare clusters as squares (white for pclk flip-flops), pin groups on the edges](doc/layout.png)
 
 The block comes in three designs. minnow_im is the frozen design on the kit as
 installed, minnow_im_eco the kit-update ECO on its routed database, and
@@ -17,26 +17,40 @@ release 1.2 function, a CONTROL register whose EXCISE bit turns the rescaling
 off while rows are still judged and counted (interface specification,
 section 11). minnow_im_metal is the design that goes to the SoC.
 
-**Release 1.3.1 is run r28, from commit 7a39203.** One `make signoff
-FLOW_THREADS=8` from a clean clone of 7a39203 into an empty build folder
-built the frozen design, the kit-update ECO and the metal-only ECO (15:02 to
-18:41 UTC) and gave SIGNOFF PASS for minnow_im_eco (31 checks passed) and
-minnow_im_metal (30) with their power goals and the record check judged. The
-frozen design's sign-off failed only its faults check, on a new fault entry
-whose expected message left out the check's block name, although the check
-fired; after a96b3ac corrected the message, the frozen design's whole
-sign-off was run again on the same databases and gave SIGNOFF PASS (31 checks passed, the lock
-compared; the chain's clone stood where the lock is not at hand). Every
-own check passed on each database. Release 1.3.1 changes the RTL's
-assertions, the bench, the four-state simulation, the hand-off views and the
-documents, and leaves the netlists and layouts of release 1.3 (run r27,
-commit 973b777) as they were: r28's DEF files are byte for byte those of a
-build of release 1.3's scripts on the same machine, and every sign-off
-figure equals r27's. `make views`, `make views-eco` and `make views-metal`
-were built from r28's databases. CI passed on a clean clone of e5919d1 (.ci/run
-with env -i and an empty HOME, 20 min). Nothing stands in `signoff/pending`.
+**Release 1.3.2 is run r29, from commit f45f4fd and, for the metal-only
+ECO, 6fb18ef.** One `make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record` from a
+clean clone of f45f4fd beside the locked limits, into an empty build folder,
+built the frozen design, the kit-update ECO and the metal-only ECO (20:31 to
+23:28 UTC) and gave SIGNOFF PASS for minnow_im (30 checks passed) and
+minnow_im_eco (31), the lock compared and the record renewed (runs/signoff.csv
+is that run's). The metal-only ECO's patch stopped at its anchor check,
+because the RTL now names the holding gate's enable; 6fb18ef gives the
+anchor its name, and the ECO and its sign-off ran in the same clone (SIGNOFF
+PASS minnow_im_metal, 30 passed). Every own check passed on each database.
+Release 1.3.2 mends the configuration crossing under presetn, so the netlist
+and every layout are new; the views were built from r29's databases. CI
+passed on a clean clone of f45f4fd (.ci/run with env -i and an empty HOME,
+14 min). Nothing stands in `signoff/pending`. Every ECO script and patch of
+release 1.3.1 runs in r29; none was set aside.
 
-Changes in release 1.3.1 (run record r28):
+Changes in release 1.3.2 (run record r29):
+
+- The pclk holding registers of the configuration crossing load only when a
+  transfer that reloads them starts, and never while presetn is low, so a
+  presetn during a transfer leaves clk the set in transfer whole or not at
+  all, and the reset values follow as one set (specification, section 6.3;
+  interface specification, section 10). The release 1.2 patch loads the
+  EXCISE holding bit in the same way.
+- An assertion at each capture of clk compares the holding registers with
+  their value when clk first saw the request; the bench's presetn sweep
+  covers each pclk cycle of a configuration transfer at four phases, two
+  lengths and both clk phases of the request edge. Both checks fail on
+  release 1.3.1's RTL.
+- Specification 15.3 names the registers that the side-stage check
+  compares.
+
+Release 1.3.1 was run r28, from commit 7a39203 (SIGNOFF PASS for the three
+designs at 54.26, 55.25 and 55.98 mW, on release 1.3's layouts). Its changes:
 
 - Every RTL assertion holds only while scan_mode is 0, since the shift mode
   opens every clock gate (specification, section 7). The bench's apb_reset
@@ -51,8 +65,7 @@ Changes in release 1.3.1 (run record r28):
   SPEF for each corner, and the read-back check holds the models to 10 ps of
   the flat block on that SPEF (integration notes, section 7).
 - The interface specification gives the crossing latencies, the cells taken
-  with out_ready low, a commit during rst_n and a stopped pclk, and the
-  specification the rounding and the holding registers under presetn.
+  with out_ready low, a commit during rst_n and a stopped pclk.
 
 Release 1.3 keeps the function, constraints and targets of release 1.2 and
 draws at most 90% of its power (specification, section 15; goals on power_mw
@@ -119,26 +132,25 @@ designs at 74.44, 75.72 and 75.74 mW). Its changes since release 1.1:
 ## Targets and results
 
 Each figure names the run that gave it (records in `runs/`). Every column is
-the sign-off command's and the own checks' on the release run r28; each
-figure is the same as in r26 and r27.
+the sign-off command's and the own checks' on the release run r29.
 
-| Target | Required | Frozen design (r28) | Kit-update ECO (r28) | Metal-only ECO (r28) |
+| Target | Required | Frozen design (r29) | Kit-update ECO (r29) | Metal-only ECO (r29) |
 |---|---|---|---|---|
 | Function | | release 1.1 | release 1.1 | release 1.2 |
-| Power, bench workload | at most 67.0 / 68.1 / 68.1 mW | 54.26 mW | 55.25 mW | 55.98 mW |
-| Setup, slow corner | no violation | func +0.605 ns | func +0.301 ns | func +0.300 ns |
-| Hold, every corner and mode | no violation | +0.057 ns (fast) | +0.045 ns (fast) | +0.045 ns (fast) |
+| Power, bench workload | at most 67.0 / 68.1 / 68.1 mW | 54.35 mW | 55.33 mW | 55.71 mW |
+| Setup, slow corner | no violation | func +0.384 ns | func +0.168 ns | func +0.168 ns |
+| Hold, every corner and mode | no violation | +0.038 ns (fast, shift) | +0.062 ns (fast) | +0.062 ns (fast) |
 | Setup and hold uncertainty | 0.3 ns, 0.05 ns | in the SDC; sdc check passes | sdc check passes | sdc and constrained pass |
 | Port budgets | in 4.0 ns, out 5.0 ns, APB 11 ns | sdc and constrained pass | sdc and constrained pass | sdc and constrained pass |
-| clk insertion at slow | at most 2.7 ns | 2.483 ns | 2.506 ns | 2.507 ns |
-| clk skew at slow | at most 0.6 ns | 0.401 ns | 0.408 ns | 0.408 ns |
-| Starting utilization, aspect | 52%, 1.5:1 | 52.25%, 1.502 (die 5,339,780 um2) | outline unchanged (frozen check) | outline unchanged (frozen check) |
-| Static IR drop, VDD | at most 2% | 0.074% at 54.3 mW | 0.084% at 55.3 mW | 0.084% at 56.0 mW |
-| Static IR drop, VSS | at most 2% | 0.066% | 0.071% | 0.071% |
+| clk insertion at slow | at most 2.7 ns | 2.589 ns | 2.638 ns | 2.638 ns |
+| clk skew at slow | at most 0.6 ns | 0.505 ns | 0.537 ns | 0.537 ns |
+| Starting utilization, aspect | 52%, 1.5:1 | 52.26%, 1.502 (die 5,339,780 um2) | outline unchanged (frozen check) | outline unchanged (frozen check) |
+| Static IR drop, VDD | at most 2% | 0.154% at 54.4 mW | 0.086% at 55.3 mW | 0.086% at 55.7 mW |
+| Static IR drop, VSS | at most 2% | 0.073% | 0.074% | 0.074% |
 | Segment throughput | at most 4,500 cycles | 4,172 cycles (bench workload) | 4,172 cycles | 4,172 cycles (release 1.2 bench) |
-| Placed cells | about 31,000 | 31,154 logic cells, 43,289 placed | 43,458 placed | 43,458 placed, none added |
-| Spare cells | about 2%, all within 150 um | 869, 2.01%, worst 135.0 um | 869, 2.00%, all cells within 150 um | 38 used, 66 clusters still hold every kind, 84.3% of cells within 150 um of one |
-| Slew, capacitance, fanout | Liberty and kit limits | no miss | no miss (worst net 593 fF of 600) | no miss (fanout at most 8) |
+| Placed cells | about 31,000 | 31,195 logic cells, 43,398 placed | 43,620 placed | 43,620 placed, none added |
+| Spare cells | about 2%, all within 150 um | 869, 2.00%, worst 135.9 um | 869, 1.99%, all cells within 150 um | 36 used, 67 clusters still hold every kind, 83.3% of cells within 150 um of one |
+| Slew, capacitance, fanout | Liberty and kit limits | no miss | no miss | no miss (fanout at most 8) |
 | DRC (with the extra rules), LVS, antennas | clean | clean | clean | clean |
 | Scan chains | eight, chain 0 pclk, 1 to 7 within 5% | 156 and 887 flops; shift simulation passes | shift simulation passes | chains unchanged; shift simulation passes through the used spares |
 | Banned cells | none after the ECO | allowed before the update | none | none |
@@ -156,7 +168,7 @@ what it does not measure, and `make signoff` runs them after it on each of
 the three databases. Each was seen to fail on a planted fault (`[[fault]]`
 entries in the sign-off configurations).
 
-| Check | Script | Frozen (r28) | ECO (r28) | Metal-only (r28) |
+| Check | Script | Frozen (r29) | ECO (r29) | Metal-only (r29) |
 |---|---|---|---|---|
 | Scan shift through every chain of the routed netlist, spares included | `scripts/scan_shift_sim.sh` | pass | pass | pass |
 | Four-state reset simulation in Icarus, no unknown control output and no failed assertion | `scripts/xprop_sim.sh` | pass (RTL and netlist) | pass (netlist) | pass (release 1.2 RTL and netlist) |
@@ -164,7 +176,7 @@ entries in the sign-off configurations).
 | Utilization, aspect, keep-outs, pin sides, macro orientation, chains, layers | `scripts/check_floorplan.tcl` | pass | pass | pass |
 | Every pin of every routed net reached by its metal | `scripts/check_net_pins.tcl` | pass | pass | pass |
 | Fanout of every cell-driven net, antenna diodes left out | `scripts/check_fanout.tcl` | pass (largest 8) | pass | pass |
-| Spare kinds, share and reach; used spares on the metal-only ECO | `scripts/check_spares.tcl` | pass | pass | pass (report: 38 used) |
+| Spare kinds, share and reach; used spares on the metal-only ECO | `scripts/check_spares.tcl` | pass | pass | pass (report: 36 used) |
 | Kit update views: banned list by rule, Metal1 to Metal5 capacitance x 1.08 | `eco/kit_update.tcl --check` | | pass | |
 | No banned cell | `scripts/check_banned.tcl` | | pass | pass |
 | Every SRAM at its frozen place and orientation | `scripts/check_sram_frozen.tcl` | | pass | pass |
@@ -175,13 +187,16 @@ no clock-path slew check of the project's own is needed.
 
 ## Known weaknesses
 
-- Hold at the fast corner is +0.057 ns on the frozen design and +0.045 ns
-  on the ECOs (r27 and r28), from in_data into u_in_buffer's entries, against a
-  repair margin of 0.1 ns on global-route estimates. The closing stage
-  repairs hold again on extracted parasitics (it found nothing to repair in
-  r26 and r27).
-- The worst capacitance of the kit-update ECO at the slow corner is 593 fF
-  against 600 fF (place10378, r27 and r28).
+- Hold at the fast corner is +0.038 ns on the frozen design (r29, shift
+  mode, a scan hop from spare_9_flop0 into a partial-sum register of rescale
+  unit 0) and +0.062 ns on the ECOs (from u_out_buffer's spare_data into a
+  rescale result register), against a repair margin of 0.1 ns on
+  global-route estimates. The closing stage repairs hold on extracted
+  parasitics with a margin of 0.05 ns before its route, where the worst hold
+  read +0.072 ns; after the route it repairs only limits, so the +0.038 ns
+  stood.
+- Setup on the ECOs is +0.168 ns at the slow corner (r29), on the half-cycle
+  path from u_in_buffer's write data to a bank's falling-edge register.
 - Three control mutants survive in every draw, in both the release 1.1 and
   the release 1.2 RTL: `stats_valid` stuck at 1 in the cube control,
   `segment_delayed` without its reset in the row statistics, and the count
@@ -205,13 +220,14 @@ no clock-path slew check of the project's own is needed.
   statistics read term would only add SRAM reads that no output uses, and the
   set-aside analysis did not finish on such a case, so it would survive if
   drawn.
-- Release 1.3: clk insertion at the slow corner is 2.483 ns on the
-  frozen design and 2.506 ns on the ECOs (r26 and r27, with the sign-off's extraction
-  rules), against the limit of 2.7 ns, about 0.16 ns more than release 1.2.
-  The latest branches reach into the channels between the banks.
+- clk insertion at the slow corner is 2.589 ns on the frozen design and
+  2.638 ns on the ECOs (r29, with the sign-off's extraction rules), against
+  the limit of 2.7 ns: 62 ps of margin on the design that goes to the SoC,
+  and about 0.1 ns more than on release 1.3's layouts. The latest branches
+  reach into the channels between the banks.
 - Release 1.3: the mutant draw of seed 3 leaves
   `stage1_target_margin[2]` stuck at 0 alive; no bench run uses a
-  TARGET_MARGIN with bit 2 set near the flag limit. Release 1.3.1 added no
+  TARGET_MARGIN with bit 2 set near the flag limit. Releases 1.3.1 and 1.3.2 added no
   such run.
 - The side-stage check of the excision pipeline compares the side registers
   of im_excise. The two stages inside the log-magnitude units share its
