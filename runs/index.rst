@@ -100,4 +100,6 @@ new fault; its DEF files are those of release 1.3.
 r29 is the release run of release 1.3.2 from a clean clone of f45f4fd beside
 the locked limits, with --record, since the RTL change moves every figure;
 the metal-only ECO and its sign-off ran in the same clone from 6fb18ef after
-the patch had stopped at an anchor whose net the RTL now names.
+the patch had stopped at an anchor whose net the RTL now names. The three
+sign-offs were run again from def32c6 on the same databases without
+--record and passed with the record check judged.

@@ -207,10 +207,38 @@ and says that those inside the log-magnitude units are not compared. The
 README and the integration notes carry r29's figures; the decap figure of
 the integration notes (6.83 nF, from r16) is replaced by r29's count.
 
-7 Not run or not checked
+7 Sign-off against the record
+=============================
+
+The chain's sign-offs ran with --record, so their record check was not
+judged. The three configurations were signed off again, one after another,
+from a clone of def32c6 (which commits r29's runs/signoff.csv) in /work
+beside the locked limits, whose build folder is a link to r29's, so on the
+same databases (23:37:59 to 01:14:14 UTC, ``signoff run
+signoff/CONFIG.toml`` with no arguments)::
+
+    minnow_im
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 82 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS minnow_im: 31 passed; not applicable: frozen, rebuilt, levels
+
+    minnow_im_eco
+    SIGNOFF PASS minnow_im_eco: 32 passed; not applicable: rebuilt, levels
+
+    minnow_im_metal
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS minnow_im_metal: 31 passed; not applicable: rebuilt, levels, faults
+
+Their figures lines equal the chain's, figure for figure. CI passed on clean
+clones of f45f4fd (20:35 to 20:50 UTC) and def32c6 (23:38 to 23:55 UTC).
+
+8 Not run or not checked
 ========================
 
-- The record check was not judged in r29, which renewed runs/signoff.csv.
+- The chain's sign-offs did not judge the record check (--record); the
+  second sign-offs of section 7 did, on the same databases.
 - The holding check relies on pclk being slower than clk (specification
   9.1), so that clk copies the holding registers before the next pclk edge.
   In the shift mode both run at 25 MHz, and the check is off there.

@@ -27,10 +27,14 @@ is that run's). The metal-only ECO's patch stopped at its anchor check,
 because the RTL now names the holding gate's enable; 6fb18ef gives the
 anchor its name, and the ECO and its sign-off ran in the same clone (SIGNOFF
 PASS minnow_im_metal, 30 passed). Every own check passed on each database.
+The three sign-offs ran again from a clone of def32c6, which commits that
+record, on the same databases and without --record: SIGNOFF PASS
+minnow_im (31 passed), minnow_im_eco (32) and minnow_im_metal (31), the
+record check judged, every figure the same (23:38 to 01:14 UTC).
 Release 1.3.2 mends the configuration crossing under presetn, so the netlist
 and every layout are new; the views were built from r29's databases. CI
-passed on a clean clone of f45f4fd (.ci/run with env -i and an empty HOME,
-14 min). Nothing stands in `signoff/pending`. Every ECO script and patch of
+passed on clean clones of f45f4fd and def32c6 (.ci/run with env -i and an
+empty HOME, 15 and 17 min). Nothing stands in `signoff/pending`. Every ECO script and patch of
 release 1.3.1 runs in r29; none was set aside.
 
 Changes in release 1.3.2 (run record r29):
@@ -42,10 +46,12 @@ Changes in release 1.3.2 (run record r29):
   interface specification, section 10). The release 1.2 patch loads the
   EXCISE holding bit in the same way.
 - An assertion at each capture of clk compares the holding registers with
-  their value when clk first saw the request; the bench's presetn sweep
-  covers each pclk cycle of a configuration transfer at four phases, two
-  lengths and both clk phases of the request edge. Both checks fail on
-  release 1.3.1's RTL.
+  their value when clk first saw the request. The bench's presetn sweep
+  asserts presetn in each pclk cycle of a configuration transfer, at four
+  phases of the pclk cycle and two lengths, each from an even and an odd
+  pclk cycle so that the request edge meets clk at two phases half a clk
+  cycle apart. On release 1.3.1's RTL the assertion fails in that sweep, in
+  both benches.
 - Specification 15.3 names the registers that the side-stage check
   compares.
 
