@@ -239,6 +239,12 @@ no clock-path slew check of the project's own is needed.
   of im_excise. The two stages inside the log-magnitude units share its
   enables but are not compared, so a missed load there shows only where the
   bench's output differs from the model.
+- The holding check of the configuration crossing copies the held set at
+  the first clk edge that sees the request, which comes before the next pclk
+  edge only while pclk is slower than clk (specification 9.1); in the shift
+  mode, where both run at 25 MHz, the check is off. The mend relies on the
+  minimum presetn length of specification 6.2; a shorter presetn, which the
+  specification does not allow, is not tested.
 - The clock report takes the spare clock gates as open, so the spares'
   latency counts although they take no clock in function mode.
 - The closing stage of the frozen design routes every signal net again, as
