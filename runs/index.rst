@@ -62,6 +62,9 @@ r28 7a39203  metal ECO    +0.300     0.00      +0.045    -       0     776,284  
 r29 f45f4fd  sign-off     +0.384     0.00      +0.038    0       0     765,802    r29_release.rst
 r29 f45f4fd  ECO sign-off +0.168     0.00      +0.062    0       0     777,405    r29_release.rst
 r29 6fb18ef  metal ECO    +0.168     0.00      +0.062    -       0     777,405    r29_release.rst
+r30 ff6d0ed  sign-off     +0.384     0.00      +0.038    0       0     765,802    r30_bench_row_sweep.rst
+r30 ff6d0ed  ECO sign-off +0.168     0.00      +0.062    0       0     777,405    r30_bench_row_sweep.rst
+r30 ff6d0ed  metal ECO    +0.168     0.00      +0.062    -       0     777,405    r30_bench_row_sweep.rst
 === ======== ============ ========== ========= ========= ======= ===== ========== ===========================================
 
 For r01 the slack is the flow SDC's, before the scan-enable paths were taken
@@ -103,3 +106,7 @@ the metal-only ECO and its sign-off ran in the same clone from 6fb18ef after
 the patch had stopped at an anchor whose net the RTL now names. The three
 sign-offs were run again from def32c6 on the same databases without
 --record and passed with the record check judged.
+r30 is the sign-off of release 1.3.2's RTL with the bench of ff6d0ed, whose
+clk_reset run sweeps rst_n over each clk cycle of a statistics row; from a
+clean clone without --record, it rebuilt databases equal to r29's (the same
+DEF checksums) and gave every figure of r29.

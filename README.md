@@ -37,6 +37,14 @@ passed on clean clones of f45f4fd and def32c6 (.ci/run with env -i and an
 empty HOME, 15 and 17 min). Nothing stands in `signoff/pending`. Every ECO script and patch of
 release 1.3.1 runs in r29; none was set aside.
 
+The bench of ff6d0ed (below) is signed off as run r30: one `make signoff
+FLOW_THREADS=8` from a clean clone of ff6d0ed beside the locked limits,
+without --record, rebuilt the four databases with r29's DEF checksums and
+gave SIGNOFF PASS for minnow_im (31 checks passed), minnow_im_eco (32) and
+minnow_im_metal (31), the lock and the record judged, every figure r29's
+(14:02 to 17:05 UTC, 27 December). Every own check passed on each database.
+CI passed on a clean clone of ff6d0ed (15 min).
+
 Changes in release 1.3.2 (run record r29):
 
 - The pclk holding registers of the configuration crossing load only when a
@@ -54,6 +62,20 @@ Changes in release 1.3.2 (run record r29):
   both benches.
 - Specification 15.3 names the registers that the side-stage check
   compares.
+
+The bench since ff6d0ed, on release 1.3.2's RTL and layouts (run record
+r30):
+
+- The clk_reset run ends with rst_n in each clk cycle of a statistics row:
+  65 points a cycle apart, 260 to 324 clk cycles after input cell 4032 of a
+  segment under set config_b, in which every row is raised. Each point's
+  segment delivers rows 0 and 1 before its rst_n, and two whole segments
+  follow the sweep, every cell checked against the model. A register of the
+  floor read that kept its value through rst_n would add a floor that no row
+  started, and each later row would take the floor of the row before it:
+  with the sorter's read_aligned left without its reset, the run fails at
+  the cube control's outstanding-row assertion, and with assertions off at
+  the first cell after that rst_n.
 
 Release 1.3.1 was run r28, from commit 7a39203 (SIGNOFF PASS for the three
 designs at 54.26, 55.25 and 55.98 mW, on release 1.3's layouts). Its changes:
@@ -138,7 +160,8 @@ designs at 74.44, 75.72 and 75.74 mW). Its changes since release 1.1:
 ## Targets and results
 
 Each figure names the run that gave it (records in `runs/`). Every column is
-the sign-off command's and the own checks' on the release run r29.
+the sign-off command's and the own checks' on the release run r29; r30, on
+databases equal to r29's, gave the same figures.
 
 | Target | Required | Frozen design (r29) | Kit-update ECO (r29) | Metal-only ECO (r29) |
 |---|---|---|---|---|
@@ -245,6 +268,11 @@ no clock-path slew check of the project's own is needed.
   mode, where both run at 25 MHz, the check is off. The mend relies on the
   minimum presetn length of specification 6.2; a shorter presetn, which the
   specification does not allow, is not tested.
+- The bench's rst_n sweep over a statistics row runs with input and output
+  at full rate and at one place of the segment (260 to 324 clk cycles after
+  input cell 4032); a register that kept its value through rst_n only when
+  a stream stalls, or only at a segment's first or last row, is outside
+  this sweep.
 - The clock report takes the spare clock gates as open, so the spares'
   latency counts although they take no clock in function mode.
 - The closing stage of the frozen design routes every signal net again, as
